@@ -1,0 +1,824 @@
+grebe-ccu interface specification
+=================================
+
+grebe-ccu paces flit injection for one scale-up link endpoint of two 8-lane
+ports. It takes feedback records and acknowledgments from the link receive
+layer, keeps a pacing rate and a byte window for each of 1,024 destinations,
+and grants at most one 256-byte flit per core cycle to the packer. This
+document specifies what is seen at the ports of the block and of its two
+hardened partitions, and at the registers of the register ring, fully enough
+to verify the design from. The plan (the architecture and floorplan) is in
+the document *grebe-ccu plan*.
+
+Units and numbers
+-----------------
+
+A global destination ID is 10 bits, ``{slice[1:0], local[7:0]}``. A local ID
+at or above ``DESTS_PER_SLICE`` (package ``ccu_pkg``) is out of range. The
+virtual channel (VC) of a destination is ``dest[2:0]``.
+
+Time in the block is counted in two ways.
+
+* The *slot count* ``T`` is a 16-bit count kept by the scheduler. It advances
+  by one every ``SLOT_CYCLES`` core cycles (a register, 1 to 8, reset value 2)
+  and wraps at 65,536. The calendar wheel has 512 slots, and slot count ``T``
+  falls in wheel slot ``T[8:0]``.
+* The *cycle number* counts core cycles. Every partition and the top hold a
+  32-bit cycle counter. Let E1 be the first rising edge of ``core_clk`` at which
+  the top-level ``core_rst_n`` is sampled high. Cycle number 0 is the cycle that
+  begins with edge E3, and cycle number ``n`` begins with edge E(n+3). The
+  counters read this value in every partition, because all partitions leave
+  reset on the same edge.
+
+An event *registered at edge E* has the cycle number of the cycle that begins
+with E. A transfer on a valid/ready port is registered at the edge that ends
+the cycle in which ``valid`` and ``ready`` are both high, so a mark presented
+in cycle ``c`` has cycle number ``c + 1``. A grant has the cycle number of the
+cycle in which ``grant_valid`` is high.
+
+Departure times inside a slice are kept in 1/16 slot units, 16 bits wide
+(12 integer bits and 4 fraction bits). Rates are in units of 1/4096 flit per
+slot, from 8 to 4,095. The gap between departures at rate ``r`` is
+``floor(65535 / r)`` in 1/16 slot units, from 16 (one slot) to 8,191
+(511.9 slots).
+
+Top-level ports
+---------------
+
+All inputs and outputs other than the ring ports are synchronous to
+``core_clk``. The ring ports are synchronous to ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock, 1,205 ps
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core reset, asynchronous, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     - ring clock, 10 ns, asynchronous to ``core_clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ring reset, asynchronous, active low
+   * - ``mark_valid``, ``mark_data``, ``mark_ready``
+     - in, in, out
+     - 1, 64, 1
+     - feedback records
+   * - ``ack_valid``, ``ack_data``, ``ack_ready``
+     - in, in, out
+     - 1, 64, 1
+     - acknowledgments
+   * - ``grant_valid``, ``grant_vc``, ``grant_dest``
+     - out
+     - 1, 3, 10
+     - one flit grant
+   * - ``credit_return``
+     - in
+     - 8
+     - one bit a VC, each a returned flit credit
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 48
+     - register ring frames in
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 48
+     - register ring frames out
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 5, 5
+     - scan chains 0 to 3 on ``core_clk``, chain 4 on ``ring_clk``
+
+In functional mode ``scan_en`` and ``test_mode`` are 0.
+
+Feedback record
+~~~~~~~~~~~~~~~
+
+``mark_data`` is ``{reserved[4:0], rx_ts[23:0], tx_ts[23:0], ce, dest[9:0]}``
+from bit 63 down. The round-trip sample is ``rx_ts - tx_ts`` modulo 2^24, in
+timestamp ticks. Reserved bits are ignored.
+
+Acknowledgment
+~~~~~~~~~~~~~~
+
+``ack_data`` is ``{reserved[33:0], bytes[19:0], dest[9:0]}`` from bit 63
+down. ``bytes`` is the number of bytes that the far end has acknowledged for
+the destination.
+
+Stream handshake
+~~~~~~~~~~~~~~~~
+
+A record is transferred at a rising edge when ``valid`` and ``ready`` are both
+high. ``mark_ready`` and ``ack_ready`` come from registers, and a source may
+hold ``valid`` high while ``ready`` is low. The block accepts one mark and one
+acknowledgment in every cycle under the sustained workload (see the plan).
+``mark_ready`` and ``ack_ready`` are low while the core is in reset and during
+the SRAM clear sweep.
+
+A record whose local ID is out of range is accepted and dropped, and counts in
+``DROP_COUNT`` at the top.
+
+Grants and credits
+~~~~~~~~~~~~~~~~~~
+
+``grant_valid`` is high for one cycle for each granted flit, with the
+destination on ``grant_dest`` and its VC on ``grant_vc`` (always
+``grant_dest[2:0]``). ``grant_dest`` and ``grant_vc`` are undefined while
+``grant_valid`` is low. At most one grant is made in a cycle.
+
+The scheduler keeps one credit counter per VC. A grant needs a credit on its
+VC and takes it. A pulse on ``credit_return[v]`` (high for one cycle) returns
+one credit to VC ``v``. Returns are registered at the east edge and reach the
+counter one cycle after the pulse. A counter does not count past 255.
+
+Grants are off after every core reset until software writes 1 to ``START``.
+That write loads every credit counter from its ``INIT_CREDIT`` register.
+Later writes of ``INIT_CREDIT`` change no counter until the next core reset
+and start. ``credit_return`` is ignored in reset and until the start.
+
+Register ring
+-------------
+
+The ring carries 48-bit frames on ``ring_clk``, one frame in a cycle while
+``ring_in_valid`` is high. It runs from the top's node through slices 0 to 3
+and the scheduler, and leaves at ``ring_out_*``.
+
+.. list-table:: Frame fields
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 47:46
+     - kind
+     - 0 read request, 1 write request, 2 read response, 3 write response
+   * - 45
+     - error
+     - set in a response when the access failed
+   * - 44:42
+     - node
+     - 0 top, 1 to 4 slices 0 to 3, 5 scheduler
+   * - 41:32
+     - address
+     - register address in the node
+   * - 31:0
+     - data
+     - write data, or read data in a response
+
+Each node passes frames on with one ``ring_clk`` cycle of delay. A node takes a
+request addressed to it off the ring, performs it on the core side, and puts
+the response, with the same node and address, into the first empty ring cycle
+after the access completes. Responses and frames for other nodes pass
+unchanged. A frame for nodes 6 and 7 leaves the ring unchanged.
+
+A node handles one access at a time. A request that reaches a node while it is
+still busy with an earlier one is answered at once with an error response and
+has no effect. Software issues one access at a time and waits for its
+response.
+
+An access returns an error response when:
+
+* the address is not a register of that node, or a read-only register is
+  written (the write has no effect),
+* the core side of the node is in reset or in the SRAM clear sweep,
+* a reset of either domain cuts off the access before it completes, or
+* the register rejects the value, as listed below.
+
+A write takes effect in the core cycle after it reaches the core side.
+Operations already in a pipeline may use the old or the new value, and the
+order is free. A read returns the value in the core cycle in which it reaches
+the core side.
+
+Top registers (node 0)
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x43435500
+     - identification
+   * - 0x001
+     - ``STATUS``
+     - RW1C
+     - 0
+     - bit 0: a record with an out-of-range destination was dropped
+   * - 0x002
+     - ``DROP_COUNT``
+     - RO
+     - 0
+     - records dropped for an out-of-range destination, 16 bits, saturating
+
+Slice registers (nodes 1 to 4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x43435510 + slice
+     - identification
+   * - 0x001
+     - ``STATUS``
+     - RW1C
+     - 0
+     - bit 0: an acknowledgment exceeded the bytes in flight and was clamped
+   * - 0x002
+     - ``AI_STEP``
+     - RW
+     - 16
+     - additive increase in rate units per update period, 8 bits
+   * - 0x003
+     - ``PERIOD_SHIFT``
+     - RW
+     - 6
+     - update period of 2^``PERIOD_SHIFT`` slots, 4 bits, 0 to 11 (larger values are rejected, because the period index must wrap with the 16-bit slot count)
+   * - 0x004
+     - ``DELAY_TARGET``
+     - RW
+     - 1023
+     - delay target in units of 16 timestamp ticks, 10 bits
+   * - 0x005
+     - ``DEST_RATE``
+     - RW
+     - 4095
+     - initial rate for the next enable, 12 bits (values below 8 act as 8)
+   * - 0x006
+     - ``DEST_LIMIT``
+     - RW
+     - 65536
+     - window limit in bytes for the next enable, 20 bits
+   * - 0x007
+     - ``DEST_CTRL``
+     - RW
+     - 0
+     - write: bits 9:8 command (1 enable, 2 disable), bits 7:0 local ID. Read: bit 0 a command is pending
+   * - 0x008
+     - ``STAMP_LOCAL``
+     - RO
+     - 0
+     - bit 8 valid, bits 7:0 local ID of the last window update made for a grant
+   * - 0x009
+     - ``STAMP_TIME``
+     - RO
+     - 0
+     - cycle number of that update
+   * - 0x00a
+     - ``PROBE_SELECT``
+     - RW
+     - 0
+     - write: bit 8 selects the window word (1) or the rate word (0), bits 7:0 local ID; starts a probe. Read: bit 9 the probe is pending
+   * - 0x00b
+     - ``PROBE_LOW``
+     - RO
+     - 0
+     - bits 31:0 of the probed word
+   * - 0x00c
+     - ``PROBE_HIGH``
+     - RO
+     - 0
+     - bits 63:32 of the probed word
+   * - 0x00d
+     - ``PROBE_FLAGS``
+     - RO
+     - 0
+     - for the probed local ID: bit 0 enabled, bit 1 token present, bit 2 grant notice pending, bit 3 due notice pending
+
+A write of ``DEST_CTRL`` with a command other than 1 or 2, with an out-of-range
+local ID, or while an earlier command is pending, gets an error response and has
+no effect. So does a write of ``PROBE_SELECT`` while a probe is pending. A
+command or a probe completes within 64 core cycles, far less than one ring
+access.
+
+Scheduler registers (node 5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x43435520
+     - identification
+   * - 0x001
+     - ``STATUS``
+     - RW1C
+     - 0
+     - bit 0: a calendar or table message broke the token rules and was dropped
+   * - 0x002
+     - ``SLOT_CYCLES``
+     - RW
+     - 2
+     - core cycles per slot, 4 bits, 1 to 8 (other values are rejected)
+   * - 0x003
+     - ``START``
+     - RW
+     - 0
+     - write 1: load the credit counters and enable grants. Reads 1 once started. Writing 0 has no effect
+   * - 0x004
+     - ``STAMP_DEST``
+     - RO
+     - 0
+     - bit 12 valid, bit 10 kind (0 insert, 1 reschedule), bits 9:0 destination of the last calendar entry written
+   * - 0x005
+     - ``STAMP_TIME``
+     - RO
+     - 0
+     - cycle number of that write
+   * - 0x006
+     - ``TIME_NOW``
+     - RO
+     - 0
+     - bits 31:16 drain pointer, bits 15:0 slot count ``T``
+   * - 0x008 to 0x00f
+     - ``INIT_CREDIT[v]``
+     - RW
+     - 32
+     - initial credits of VC ``v``, 8 bits
+   * - 0x010 to 0x017
+     - ``CREDIT[v]``
+     - RO
+     - 0
+     - present credits of VC ``v``
+
+A change of ``SLOT_CYCLES`` takes effect at the next slot boundary. The slot
+count goes on from its present value, so departures already computed keep
+their slots.
+
+Destinations
+------------
+
+Every destination starts disabled after a core reset. A destination is enabled
+by writing ``DEST_RATE`` and ``DEST_LIMIT`` in its slice and then ``DEST_CTRL``
+with command 1.
+
+* Enable sets the destination's window limit to ``DEST_LIMIT``. If the
+  destination holds no token, enable also creates one: it sets the rate word
+  to rate ``DEST_RATE``, its gap, a mark fraction and RTT average of 0, the
+  departure at the present slot, and the last increase at the present period,
+  and sends an insert for the present slot.
+* If it already holds a token (it was disabled and the token has not yet come
+  back), enable only sets the enabled flag and the limit, and the rate state
+  is left as it is.
+* Disable clears the enabled flag. The token is retired when it next comes back
+  to the slice as a grant or due notice: that notice sends no insert and clears
+  the token flag. The window still counts the granted flit.
+
+Every enabled destination holds exactly one token. A token is in one of these
+places: a pending notice bit of the slice, an operation in the rate pipeline,
+an insert on its way to the scheduler, or the scheduler's table as a waiting,
+deferred or eligible destination. A destination is *out* when its table state
+is out.
+
+Rate and departure arithmetic
+-----------------------------
+
+The rate word of a destination holds these fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 11:0
+     - rate
+     - pacing rate, 1/4096 flit per slot, 8 to 4,095
+   * - 24:12
+     - gap
+     - ``floor(65535 / rate)``, 1/16 slot
+   * - 32:25
+     - alpha
+     - running mark fraction, alpha/256
+   * - 42:33
+     - rtt
+     - RTT average, 16 timestamp ticks, saturating at 1,023
+   * - 58:43
+     - dep
+     - departure, 1/16 slot, modulo 2^16
+   * - 63:59
+     - last_inc
+     - update period of the last increase, modulo 32
+
+The fields add up to 64 bits. Each operation reads the slice's copy of the slot
+count ``T`` once, when it enters the rate pipeline, and uses ``now = (T mod
+4096) * 16`` and the period ``p = (T >> PERIOD_SHIFT) mod 32``.
+
+A feedback record for the destination updates the word in this order. Shifts
+of signed values round toward minus infinity.
+
+1. ``s = min((rx_ts - tx_ts mod 2^24) >> 4, 1023)``, and
+   ``rtt' = rtt + ((s - rtt) >> 3)``.
+2. ``alpha' = alpha + (((ce ? 256 : 0) - alpha) >> 4)``.
+3. ``n = (p - last_inc) mod 32``. If ``rtt' <= DELAY_TARGET``, the rate
+   becomes ``min(rate + n * AI_STEP, 4095)``, else it is unchanged. In both
+   cases ``last_inc' = p``.
+4. If ``ce`` is set, ``rate' = max(rate - ((rate * alpha') >> 9), 8)``, using
+   the rate of step 3.
+5. ``gap' = floor(65535 / rate')``.
+
+The departure ``dep`` of a destination is the departure of its present or last
+calendar entry. A departure ``x`` is clamped to the window from ``now`` to
+``now + g`` for a gap ``g``. Let ``d`` be ``x - now`` as a signed 16-bit value.
+If ``d < 0`` the result is ``now``, if ``d > g`` it is ``now + g``, and else
+it is ``x``. An entry for a clamped departure ``x`` goes to slot ``T + ((x -
+now) mod 2^16) >> 4``, sent as a 16-bit slot count.
+
+.. list-table:: Departures by operation
+   :header-rows: 1
+
+   * - Operation
+     - New departure
+     - Message to the scheduler
+   * - grant notice
+     - ``clamp(dep + gap, gap)``
+     - insert
+   * - due notice
+     - ``clamp(dep, gap)``
+     - insert
+   * - record, gap grew by ``D > 0``
+     - ``clamp(dep + D, gap')``
+     - reschedule
+   * - record, gap did not grow
+     - ``dep``
+     - none
+   * - record with a grant notice of the same destination pending
+     - ``clamp(dep + gap', gap')``
+     - insert
+   * - record with a due notice of the same destination pending
+     - ``clamp(dep + max(D, 0), gap')``
+     - insert
+   * - enable of a destination without a token
+     - ``now``
+     - insert
+   * - notice of a disabled destination
+     - ``dep``
+     - none, and the token is retired
+
+A mark therefore never brings a departure forward. A destination whose
+departure lies more than 2,047 slots in the past reads as if it lay in the
+future, and the clamp then delays its next departure by at most one gap.
+A destination that gets no feedback record for 32 or more update periods
+gets ``n`` modulo 32 increases on its next record.
+
+Rate pipeline rules
+-------------------
+
+The rate pipeline takes one operation a cycle. When both a pending notice and
+a feedback record are ready, they are taken in turn, so neither starves. A
+record is taken together with a pending notice of its own destination as one
+operation (the two rows above). The record takes the notice at its last
+stage, so a notice that becomes pending at any time while the record is in
+the pipeline is merged, and the record then sends an insert in place of a
+reschedule.
+
+* A record or an enable waits while an earlier record or enable of the same
+  destination is in the pipeline, because the rate loop does not close in one
+  cycle. Two records for one destination are therefore at least the pipeline
+  depth (at most 8 cycles) apart.
+* A notice waits while a record or enable of its destination is in the
+  pipeline.
+* A record does not wait for a notice of its destination that is already in
+  the pipeline. It takes the notice's new departure when that writes back.
+* Records are taken in arrival order within a slice.
+
+Window rules
+------------
+
+The window word holds ``inflight`` (bits 20:0, bytes in flight, saturating at
+2^21 - 1), ``limit`` (bits 40:21, bytes) and ``open`` (bit 41, the status last
+sent to the scheduler). A destination's window is open while ``inflight <
+limit``.
+
+* A grant adds 256 bytes.
+* An acknowledgment subtracts its bytes. If they exceed ``inflight``, the
+  count clamps at 0 and the slice's ``STATUS`` bit 0 is set.
+* An enable sets ``limit``.
+
+Whenever the open state changes, the slice sends a window update to the
+scheduler. A closed window keeps an eligible destination eligible but stops
+it being picked. Because the status comes back within 7 cycles of a grant and
+the destination cannot be granted again before its insert returns, a
+destination overruns its limit by at most one flit.
+
+Each slice runs one window pipeline per bank (``local[0]``). A grant and an
+acknowledgment for destinations in opposite banks are applied in the same
+cycle. Within a bank a grant goes first and the acknowledgment waits a cycle.
+A grant and an acknowledgment for the same destination in one cycle are both
+applied, grant first, so the result does not depend on their order.
+
+Scheduler rules
+---------------
+
+The destination table holds, for every destination, a state (out, waiting,
+deferred, eligible), a count of stale calendar entries (0 to 3) and a
+window-open bit. The eligible destinations with open windows form the
+candidates of the eight VC pickers.
+
+.. list-table:: Table events
+   :header-rows: 1
+
+   * - Event
+     - State before
+     - Result
+   * - insert
+     - out
+     - waiting, entry written
+   * - insert
+     - any other
+     - dropped, ``STATUS`` bit 0
+   * - reschedule
+     - waiting, stale count below 3
+     - new entry written, stale count plus 1
+   * - reschedule
+     - waiting, stale count 3
+     - deferred, no entry written
+   * - reschedule
+     - eligible
+     - waiting, new entry written
+   * - reschedule
+     - out or deferred
+     - dropped
+   * - drain of ``k`` entries, ``k`` above the stale count
+     - waiting
+     - eligible, stale count 0
+   * - drain of ``k`` entries, ``k`` above the stale count
+     - deferred
+     - out, stale count 0, due notice to the slice
+   * - drain of ``k`` entries, ``k`` at most the stale count
+     - waiting or deferred
+     - stale count minus ``k``
+   * - drain of any entries
+     - out or eligible
+     - dropped, ``STATUS`` bit 0
+   * - pick
+     - eligible, window open
+     - out, grant and grant notice
+
+``k`` counts all entries of the destination in the drained slot together, so
+two entries of one destination in one slot are handled as one drain.
+
+When events meet on one destination in one cycle they take effect in this
+order: drain, pick, insert, reschedule. The meetings that can occur are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - drain accepts a waiting destination, reschedule
+     - eligible, then waiting with the new entry, stale count 0
+   * - drain of stale entries, reschedule
+     - stale count minus ``k``, then the reschedule rule on that count
+   * - drain, pick
+     - the pick uses the state at the start of the cycle, so a destination
+       made eligible by the drain is picked no earlier than the next cycle
+   * - pick, reschedule
+     - out, and the reschedule is dropped (no second token)
+   * - insert and reschedule
+     - cannot meet, because both come from the one slice stream of the
+       destination
+
+The pickers and the injection gate use the table as it stands at the start of
+the cycle. A candidate that has become waiting, out or closed since it was
+chosen is not granted.
+
+Calendar rules
+--------------
+
+The calendar has 512 slots of up to five destination IDs. The drain pointer
+``N`` (16 bits) is the next slot to drain. In every cycle in which ``N <= T``
+(as a signed difference), the drain reads slot ``N`` and ``N`` advances by one.
+
+An insert or reschedule for slot ``s`` is written to slot ``N + min(max(s - N,
+1), 511)``, with ``s - N`` as a signed 16-bit value, so it never lands in a
+slot that is being drained or has been drained. A full slot spills the entry
+to the next slot with room, one slot a cycle, never past ``N + 511``. An entry
+that finds no room there waits until the drain frees a slot.
+
+A full grant rate needs ``SLOT_CYCLES`` of at most 2 (see the plan for the
+wheel's capacity). At ``SLOT_CYCLES`` 1 the drain reads one slot a cycle and
+the slot count also moves one a cycle, so a lag that builds up while the drain
+waits is never made up at that setting. Drained due notices for one slice leave one a cycle, and
+the drain waits while they cannot be queued.
+
+Credits and the injection gate
+------------------------------
+
+In each cycle the injection gate checks the credit counter of each VC with a
+candidate, picks round-robin among the VCs that have a candidate and a credit,
+takes that credit and registers the grant, all in that cycle. A credit return
+and a grant on one VC in one cycle leave the count unchanged. A counter at 0
+allows no grant in the cycle in which a return arrives, and allows one in the
+next.
+
+Latency bounds
+--------------
+
+Without contention:
+
+* A mark reaches its updated calendar entry within 15 cycles. The bound is
+  the scheduler's ``STAMP_TIME`` minus the mark's cycle number. It holds for a
+  waiting, an eligible and an out destination. For an out destination the
+  updated entry is the insert or reschedule that carries the new rate.
+* A grant reaches the owning slice's bytes-in-flight update within 9 cycles.
+  The bound is the slice's ``STAMP_TIME`` minus the grant's cycle number.
+
+Contention here means another operation ahead in the same queue or pipeline,
+a record or enable of the same destination already in the rate pipeline, an
+exhausted credit, a full calendar slot, or a deferral.
+
+Resets
+------
+
+Core reset (``core_rst_n``)
+  Clears all pacing, window and scheduler state and the core-side
+  configuration. ``mark_ready``, ``ack_ready`` and ``grant_valid`` are low,
+  ``credit_return`` is ignored, and ring accesses to core registers return an
+  error response. After the reset ends, every partition clears its four SRAMs
+  in one sweep of 128 cycles, and the block counts as in reset until the sweep
+  ends. ``mark_ready`` and ``ack_ready`` rise in the first cycle after the
+  sweep, and a ring access that reaches a core side from then on is served.
+  Grants stay off until ``START`` is written. The packer's credit state must
+  restart with the core reset (see the integration notes).
+
+Ring reset (``ring_rst_n``)
+  Drops every frame in flight on the ring and any access that a node holds,
+  and leaves core state and configuration as they are. The first frame after
+  the reset ends is handled normally.
+
+A reset of either domain that falls between a node's request and acknowledge
+edges cuts off that access. The node never performs it later and never
+performs an access that was not requested. If the ring side is still out of
+reset, it answers the cut-off access with an error response.
+
+Partition ports
+---------------
+
+Every bus between partitions starts at a register and ends at a register.
+Partition reset inputs are synchronous, and the top drives them from one
+register each, so all partitions leave reset on the same edge.
+``scan_in``/``scan_out`` are 5 bits at every level, chains 0 to 3 on
+``core_clk`` and chain 4 on ``ring_clk``.
+
+``ccu_slice``
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``
+     - in
+     - 1 each
+     - clocks and synchronous resets
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 5, 5
+     - test
+   * - ``slice_id``
+     - in
+     - 2
+     - the slice's index, tied at the top
+   * - ``mark_in_valid``, ``mark_in_data``
+     - in
+     - 1, 57
+     - record ``{rx_ts, tx_ts, ce, local}``
+   * - ``mark_in_credit``
+     - out
+     - 1
+     - one record left the slice's mark queue
+   * - ``ack_in_valid``, ``ack_in_data``
+     - in
+     - 1, 28
+     - acknowledgment ``{bytes, local}``
+   * - ``ack_in_credit``
+     - out
+     - 1
+     - one record left the slice's acknowledgment queue
+   * - ``grant_in_valid``, ``grant_in_local``
+     - in
+     - 1, 8
+     - grant notice
+   * - ``due_in_valid``, ``due_in_local``
+     - in
+     - 1, 8
+     - due notice
+   * - ``time_in``
+     - in
+     - 16
+     - slot count ``T``
+   * - ``sched_out_valid``, ``sched_out_kind``, ``sched_out_local``, ``sched_out_slot``
+     - out
+     - 1, 1, 8, 16
+     - insert (kind 0) or reschedule (kind 1) with its slot count
+   * - ``sched_out_credit``
+     - in
+     - 1
+     - one message left the scheduler's queue for this slice
+   * - ``window_out_valid``, ``window_out_local``, ``window_out_open``
+     - out
+     - 1, 8, 1
+     - window status update
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``
+     - in, in, out, out
+     - 1, 48, 1, 48
+     - register ring on ``ring_clk``
+
+The top sends a record only while it holds a credit for that slice's queue.
+It starts with ``SLICE_QUEUE_DEPTH`` (8) credits per queue after every core
+reset. A slice starts with ``SCHED_QUEUE_DEPTH`` (4) credits for the
+scheduler.
+
+``ccu_sched``
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``
+     - in
+     - 1 each
+     - clocks and synchronous resets
+   * - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - in, in, in, out
+     - 1, 1, 5, 5
+     - test
+   * - ``sched_in_valid``, ``sched_in_kind``, ``sched_in_local``, ``sched_in_slot``
+     - in
+     - 4, 4, 32, 64
+     - the four slices' ``sched_out_*``, slice ``k`` in bits of index ``k``
+   * - ``sched_in_credit``
+     - out
+     - 4
+     - one credit back to each slice
+   * - ``window_in_valid``, ``window_in_local``, ``window_in_open``
+     - in
+     - 4, 32, 4
+     - the four slices' window updates
+   * - ``slice_grant_valid``, ``slice_grant_local``
+     - out
+     - 4, 32
+     - grant notice to each slice
+   * - ``slice_due_valid``, ``slice_due_local``
+     - out
+     - 4, 32
+     - due notice to each slice
+   * - ``time_out``
+     - out
+     - 16
+     - slot count ``T`` to all slices
+   * - ``grant_valid``, ``grant_vc``, ``grant_dest``
+     - out
+     - 1, 3, 10
+     - grants to the packer, straight from the output registers
+   * - ``credit_return``
+     - in
+     - 8
+     - credit returns from the packer
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``
+     - in, in, out, out
+     - 1, 48, 1, 48
+     - register ring on ``ring_clk``
