@@ -23,8 +23,8 @@ Time in the block is counted in two ways.
   by one every ``SLOT_CYCLES`` core cycles (a register, 1 to 8, reset value 2)
   and wraps at 65,536. The calendar wheel has 512 slots, and slot count ``T``
   falls in wheel slot ``T[8:0]``.
-* The *cycle number* counts core cycles. Every partition and the top hold a
-  32-bit cycle counter. Let E1 be the first rising edge of ``core_clk`` at which
+* The *cycle number* counts core cycles. Every partition holds a 32-bit cycle
+  counter. Let E1 be the first rising edge of ``core_clk`` at which
   the top-level ``core_rst_n`` is sampled high. Cycle number 0 is the cycle that
   begins with edge E3, and cycle number ``n`` begins with edge E(n+3). The
   counters read this value in every partition, because all partitions leave
@@ -186,6 +186,10 @@ the response, with the same node and address, into the first empty ring cycle
 after the access completes. Responses and frames for other nodes pass
 unchanged. A frame for nodes 6 and 7 leaves the ring unchanged.
 
+A read response carries the register's value and a write response carries
+the written data. An error response carries data 0. Kind, node and address
+are those of the request, with the kind changed to the response.
+
 A node handles one access at a time. A request that reaches a node while it is
 still busy with an earlier one is answered at once with an error response and
 has no effect. Software issues one access at a time and waits for its
@@ -316,8 +320,9 @@ Slice registers (nodes 1 to 4)
 A write of ``DEST_CTRL`` with a command other than 1 or 2, with an out-of-range
 local ID, or while an earlier command is pending, gets an error response and has
 no effect. So does a write of ``PROBE_SELECT`` while a probe is pending. A
-command or a probe completes within 64 core cycles, far less than one ring
-access.
+command or a probe normally completes within a few core cycles, far less than
+one ring access. It waits while its window bank takes a grant in every cycle or
+while the slice's queue of messages to the scheduler is full.
 
 Scheduler registers (node 5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -502,10 +507,14 @@ Rate pipeline rules
 The rate pipeline takes one operation a cycle. When both a pending notice and
 a feedback record are ready, they are taken in turn, so neither starves. A
 record is taken together with a pending notice of its own destination as one
-operation (the two rows above). The record takes the notice at its last
-stage, so a notice that becomes pending at any time while the record is in
-the pipeline is merged, and the record then sends an insert in place of a
-reschedule.
+operation (the two rows above) when the notice is pending at the moment the
+record is taken. A grant notice is pending within two cycles of its grant, and
+a mark reaches the rate pipeline three cycles after it is registered at the
+port, so a mark that arrives after its destination's grant finds the notice
+either pending (one merged operation) or already in the pipeline (the record
+follows it without waiting). A notice that arrives while a record of its
+destination is already in the pipeline waits for it, and the two then send two
+messages. Either outcome is allowed.
 
 * A record or an enable waits while an earlier record or enable of the same
   destination is in the pipeline, because the rate loop does not close in one
@@ -516,6 +525,10 @@ reschedule.
 * A record does not wait for a notice of its destination that is already in
   the pipeline. It takes the notice's new departure when that writes back.
 * Records are taken in arrival order within a slice.
+* A record for a destination that is not enabled is dropped, and its word is
+  left as it is.
+* Disable, and enable of a destination that holds a token, change only the
+  flags and the window limit and use no pipeline cycle.
 
 Window rules
 ------------
@@ -682,10 +695,22 @@ Ring reset (``ring_rst_n``)
   and leaves core state and configuration as they are. The first frame after
   the reset ends is handled normally.
 
+Both resets are synchronized in their own domain at the top, so a partition
+enters reset on the third rising edge after ``core_rst_n`` is sampled low, in
+the same way as it leaves it. Records that the top accepts in those cycles are
+lost with the rest of the core state.
+
 A reset of either domain that falls between a node's request and acknowledge
 edges cuts off that access. The node never performs it later and never
-performs an access that was not requested. If the ring side is still out of
-reset, it answers the cut-off access with an error response.
+performs an access that was not requested.
+
+* A core reset acknowledges an outstanding access with an error response
+  without performing it. The core side answers every access with an error
+  until the SRAM clear sweep ends.
+* A ring reset drops the access that the node holds. If the core side has
+  already performed it, it stays performed and its response is lost. The node
+  keeps the core side aware of the ring reset for three ring cycles after it
+  ends, and a request that arrives in those cycles is served once they end.
 
 Partition ports
 ---------------
