@@ -1,0 +1,223 @@
+grebe-ccu integration notes
+===========================
+
+grebe-ccu sits in the strip between the link PHY and the packer of one
+scale-up link endpoint and paces injection for its two 8-lane ports. It takes
+feedback records and acknowledgments from the link receive layer on its west
+edge, grants flits to the packer on its east edge, and is configured over the
+register ring on its north edge. Clocks, resets and scan enter on the south
+edge. These notes cover what you need to place and connect the block. Its
+ports and registers are specified in the *grebe-ccu interface specification*,
+and its floorplan and budgets in the *grebe-ccu plan*.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Edge
+     - Functional mode
+     - Scan shift
+   * - ``core_clk``
+     - south, at the middle
+     - 830 MHz (1,205 ps)
+     - 100 MHz
+   * - ``ring_clk``
+     - north, toward the west
+     - 100 MHz, asynchronous to ``core_clk``
+     - 100 MHz
+   * - ``core_rst_n``
+     - south
+     - asynchronous, active low
+     - bypassed in ``test_mode``
+   * - ``ring_rst_n``
+     - north
+     - asynchronous, active low
+     - bypassed in ``test_mode``
+
+The block synchronizes both resets itself, and you may assert either one alone
+at any time. A ring reset drops the frames on the ring and leaves the core
+running. A core reset clears all pacing, window and scheduler state. After it
+ends, the block clears its SRAMs for 128 cycles, with ``mark_ready`` and
+``ack_ready`` low, and grants stay off until software writes 1 to ``START``.
+
+The packer's credit state must restart with the core reset. Drive the packer's
+credit logic from the same reset as ``core_rst_n``, so that it forgets every
+flit granted before the reset. The block ignores ``credit_return`` from the
+reset until ``START`` and then loads each counter from ``INIT_CREDIT``, so a
+return for a flit granted before the reset would give a channel a credit for
+which the packer has no room.
+
+After a core reset, software brings the block up in this order:
+
+#. Read the top's ``ID`` until the access returns without an error response,
+   which it does once the clear sweep has ended.
+#. Write ``SLOT_CYCLES`` if the reset value of 2 does not suit. Full grant
+   rate needs a value of 1 or 2.
+#. Write ``INIT_CREDIT`` of each VC to the number of flits that the packer
+   can hold for that VC, at most 255.
+#. Write each slice's ``AI_STEP``, ``PERIOD_SHIFT`` and ``DELAY_TARGET`` if
+   their reset values do not suit.
+#. Enable each destination by writing ``DEST_RATE`` and ``DEST_LIMIT`` in its
+   slice and then ``DEST_CTRL`` with command 1 and its local ID.
+#. Write 1 to ``START``.
+
+A destination command completes within 64 core cycles, far less than one ring
+access, so the next command can follow as soon as the response arrives. Full
+grant rate needs at least 16 enabled destinations with open windows.
+
+Port timing budgets
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Input delay
+     - Output delay
+     - Left inside the block
+   * - Receive-layer streams
+     - ``mark_valid``, ``mark_data``, ``mark_ready``, ``ack_valid``, ``ack_data``, ``ack_ready``
+     - west
+     - 470 ps
+     - 470 ps
+     - 735 ps
+   * - Packer grants
+     - ``grant_valid``, ``grant_vc``, ``grant_dest``
+     - east
+     -
+     - 785 ps
+     - 420 ps
+   * - Packer credit returns
+     - ``credit_return``
+     - east
+     - 785 ps
+     -
+     - 420 ps
+   * - Register ring
+     - ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``
+     - north
+     - 4 ns
+     - 4 ns
+     - 6 ns of the 10 ns ``ring_clk``
+   * - Scan, in shift mode
+     - ``scan_in``, ``scan_out``
+     - south
+     - 4 ns
+     - 4 ns
+     - 6 ns of the 10 ns shift clock
+
+Delays count from the mean arrival of the clock at the block's registers, so
+the block's own insertion delay is not part of them. The minimum input and
+output delay is 0 on every port, and clock uncertainty is 30 ps for setup and
+10 ps for hold. The packer's 785 ps leave the block 420 ps because the packer
+uses grants late in its cycle. ``grant_*`` therefore come straight from the
+output registers of the scheduler next to the east edge, and ``credit_return``
+is registered at the east edge before use. ``mark_ready`` and ``ack_ready``
+come from registers at the west edge, and every input is registered there.
+
+Pins
+----
+
+Pins are on M4 on the west and east edges and on M5 on the north and south
+edges. The packer's pin order is kept on the east edge, north to south, with
+each bus from bit 0.
+
+.. list-table:: East edge, north to south
+   :header-rows: 1
+
+   * - Position
+     - Pins
+   * - 1
+     - ``grant_valid``
+   * - 2 to 4
+     - ``grant_vc[0]`` to ``grant_vc[2]``
+   * - 5 to 14
+     - ``grant_dest[0]`` to ``grant_dest[9]``
+   * - 15 to 22
+     - ``credit_return[0]`` to ``credit_return[7]``
+
+The west edge carries ``mark_*`` and ``ack_*``. On the north edge
+``ring_in_*``, ``ring_clk`` and ``ring_rst_n`` lie toward the west and
+``ring_out_*`` toward the east. The south edge carries ``core_clk`` at its
+middle, ``core_rst_n`` and the test ports. The LEF gives every pin's position.
+
+Register ring
+-------------
+
+The ring carries one 48-bit frame per ``ring_clk`` cycle through six nodes:
+the top (node 0), slices 0 to 3 (nodes 1 to 4) and the scheduler (node 5).
+Each node passes a frame on after one cycle, takes a request addressed to it
+off the ring and later puts its response on the ring.
+
+Issue one access at a time and wait for its response before the next. A node
+handles one access at a time, and a request that reaches a busy node is
+answered at once with an error response and has no effect. An access also
+returns an error response while the core is in reset or in its clear sweep,
+and when a reset cuts it off. Software should read every response's error bit.
+
+The node numbers are the same in every grebe-ccu, and the first node on a ring
+that matches takes a request. Each block therefore needs a ring of its own, or
+a ring master that selects the block.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Ports
+   * - 0 to 3
+     - ``core_clk``
+     - ``scan_in[3:0]``, ``scan_out[3:0]``
+   * - 4
+     - ``ring_clk``
+     - ``scan_in[4]``, ``scan_out[4]``
+
+Shift at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` high.
+``test_mode`` bypasses the reset synchronizers, and with ``scan_en`` it holds
+every clock gate open. Each chain runs through the top and every partition
+and never mixes clock domains. In functional mode hold ``scan_en`` and
+``test_mode`` low. The hand-off netlist gives each chain's order and length.
+
+Power
+-----
+
+The block carries its power on an M8 and M9 mesh and uses every layer up to
+M9, so the chip routes no signal over it. Connect the chip's VDD and VSS to
+the block's M9 straps. The block keeps its static drop within 3% a rail from
+those straps to its cells, counting 2 mW for each of its twenty SRAMs. The
+chip's own drop to the straps adds to that figure.
+
+Hand-off views
+--------------
+
+The Makefile builds these views from a clean checkout with the installed
+tools. The README lists its targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the whole block's layout, with both partitions and the SRAMs merged in
+   * - LEF
+     - the block's outline, pins and routing obstructions
+   * - Liberty
+     - timing of the block's ports at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF)
+   * - Netlist
+     - the routed Verilog netlist, with the partitions as modules and the scan chains stitched
+   * - SPEF
+     - extracted parasitics of the top and of each partition, for flat timing
+   * - SDC
+     - the block's constraints in functional and shift modes, with the port budgets above
+
+Every figure that rests on the SRAMs' timing or power view is an estimate,
+because the kit gives only a typical view, derated by 10%.

@@ -1,0 +1,709 @@
+grebe-ccu plan
+==============
+
+grebe-ccu paces flit injection for one scale-up link endpoint of two 8-lane
+ports. It takes feedback records and acknowledgments from the link receive
+layer on its west edge, keeps a pacing rate and a byte window for each of
+1,024 destinations, and grants up to one 256-byte flit per core cycle to the
+packer on its east edge. One flit every 1,205 ps is the line rate of 16 lanes
+at 106.25 Gb/s. The block is built in ASAP7 at 830 MHz as a top and two
+hardened partitions, the slice (placed four times) and the scheduler.
+
+This plan is the part of the specification that covers structure, floorplan,
+clocking and the budgets that follow from them. What you see at the ports and
+registers is specified in the *grebe-ccu interface specification*, and this
+plan uses its units and names.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - SRAMs
+     - Sign-off name
+   * - Top
+     - ``grebe_ccu``
+     - 1
+     - none
+     - ``grebe_ccu``
+   * - Slice partition
+     - ``ccu_slice``
+     - ``u_slice0`` to ``u_slice3``, west to east
+     - 4
+     - ``ccu_slice``
+   * - Scheduler partition
+     - ``ccu_sched``
+     - ``u_sched``
+     - 4
+     - ``ccu_sched``
+
+The slice contains the rate pipeline (``ccu_rate``), the window tracker
+(``ccu_window``) and its ring node (``ccu_ring_node``). The scheduler contains
+the destination table, the calendar wheel (``ccu_calendar``), eight VC pickers
+(``ccu_vc_pick``), the injection gate (``ccu_inject``) and its ring node. The
+top contains the ingress with its queues, the top ring node, the reset
+synchronizers and the clock roots.
+
+Every SRAM is the kit's ``fakeregfile_128x64`` (128 words of 64 bits, one
+read port and one write port, 8.36 x 33.6 um, all signal pins on its left edge
+on M4), always behind ``ccu_sram_2p`` with both ports on ``core_clk``. Clock
+gates are instantiated through ``ccu_clock_gate`` and synchronizers through
+``ccu_sync``. Shared widths and constants are in the package ``ccu_pkg``.
+
+Sizes from the first runs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cell counts in this subsection are the plan's estimates. The measured
+figures come from the first synthesis and placement runs recorded in
+``runs/``, and the outlines and the choice of ``DESTS_PER_SLICE`` are then set
+from those runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Own cells, estimate
+   * - Slice
+     - 22,000
+   * - Scheduler
+     - 20,000
+   * - Top
+     - 11,000
+
+With four slices the block holds about 119,000 cells and twenty SRAMs.
+
+``DESTS_PER_SLICE`` is 256 in ``ccu_pkg`` until the first synthesis. The
+specification allows 192 to 256, and the value is chosen from that run. It
+sizes the scheduler's destination table (five flops a destination), its
+pickers and the slices' two pending-notice vectors, which are most of the
+cells that move with it. Throughput does not depend on it. Two banks of 128
+words hold 256 local IDs, so no value in the range needs another SRAM.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in ``func``
+     - Period in ``shift``
+     - Relation
+   * - ``core_clk``
+     - ``core_clk`` at every level
+     - 1.205 ns
+     - 10 ns
+     -
+   * - ``ring_clk``
+     - ``ring_clk`` at every level
+     - 10 ns
+     - 10 ns
+     - asynchronous to ``core_clk``
+
+Uncertainty is 30 ps for setup and 10 ps for hold in both modes. In ``shift``
+mode ``scan_en`` and ``test_mode`` are high.
+
+The top synchronizes ``core_rst_n`` and ``ring_rst_n`` in their own domains
+and drives each partition's reset input from one register per domain, so all
+partitions leave reset on the same edge. At the partition ports both resets
+are synchronous inputs. In ``test_mode`` the synchronizers are bypassed. All
+flops use synchronous reset, because no ASAP7 scan flop has an asynchronous
+one. The SRAMs have no reset, so after every core reset each partition clears
+its four SRAMs in one sweep of 128 cycles, all twenty in parallel. What a
+reset of one domain alone does at the ports is specified in the interface
+specification, section "Resets".
+
+The only clock crossings are inside the ring nodes, where a toggle handshake
+carries a held register value between the domains. Each node synchronizes
+each domain's reset into the other domain and clears both toggles of a pair
+while either reset is asserted.
+
+Full scan covers every level. Chains are built per partition and per clock
+domain, five at every level (0 to 3 on ``core_clk``, 4 on ``ring_clk``), so
+no chain mixes domains and no lockup latch is needed.
+
+Floorplan
+---------
+
+The die is a first cut of about 400 x 130 um (3:1), set by the strip between
+the link PHY and the packer. The partitions stand in one row above a spine,
+with the top's own logic in a west column.
+
+.. code-block:: text
+
+    north: ring_in, ring_clk, ring_rst_n                              ring_out
+    +------+--------+--+--------+--+--------+--+--------+--+----------+--+
+    | top  | slice0 |ch| slice1 |ch| slice2 |ch| slice3 |ch|  sched   |E |
+    | west |   R0   |  |   R0   |  |   R0   |  |   R0   |  |          |  |
+    +------+--------+--+--------+--+--------+--+--------+--+----------+--+
+    |  spine: bus runs, repeaters, clock trunk, stations if needed       |
+    +--------------------------------------------------------------------+
+    west: mark, ack         south: core_clk, core_rst_n, scan         east: packer
+
+.. list-table:: First-cut regions
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Size (um)
+     - Contents
+   * - Top west column
+     - 0 to 24
+     - 22 to 126
+     - 24 x 104
+     - ingress registers and queues, top ring node, reset synchronizers
+   * - ``u_slice0``
+     - 24 to 90
+     - 22 to 126
+     - 66 x 104
+     - slice 0
+   * - ``u_slice1``
+     - 96 to 162
+     - 22 to 126
+     - 66 x 104
+     - slice 1
+   * - ``u_slice2``
+     - 168 to 234
+     - 22 to 126
+     - 66 x 104
+     - slice 2
+   * - ``u_slice3``
+     - 240 to 306
+     - 22 to 126
+     - 66 x 104
+     - slice 3
+   * - ``u_sched``
+     - 312 to 392
+     - 22 to 126
+     - 80 x 104
+     - scheduler
+   * - Channels
+     - 90, 162, 234 and 306, each 6 wide
+     - 22 to 126
+     - 6 x 104
+     - top routing and repeaters
+   * - East column
+     - 392 to 400
+     - 22 to 126
+     - 8 x 104
+     - packer wires
+   * - Spine
+     - 0 to 400
+     - 0 to 22
+     - 400 x 22
+     - bus runs, repeaters, clock trunk, stations
+   * - North strip
+     - 0 to 400
+     - 126 to 130
+     - 400 x 4
+     - ``ring_clk`` and the north pins
+
+The outlines use about 0.11 um2 a cell and the utilization targets of the
+requirements (slice 53%, scheduler 50%). A slice needs 22,000 cells (about
+2,420 um2) and four SRAMs (1,124 um2), which at 53% is about 6,700 um2, so
+66 x 104 um. The scheduler's destination table alone is 5,120 scan flops of
+about 0.36 um2, or about 1,900 um2, which the average cell size does not
+cover. The scheduler is therefore 80 x 104 um, and the first synthesis, with
+scan flops counted, sets both outlines. The top's own 11,000 cells (about
+1,210 um2) fit in the west column at about 50%. Slice and scheduler have the
+same height, and every channel is 6 um, inside the 10 um limit.
+
+All four slices are placed R0, because they share one netlist and one layout.
+A slice has its bus pins on its south edge, ``ring_in_*``, ``ring_clk`` and
+``ring_rst_n`` near the top of its west edge, and ``ring_out_*`` on its east
+edge. The scheduler has its slice buses on its south edge, the packer
+interface on its east edge facing the die's east pins, ``ring_in_*`` on its
+west edge and ``ring_out_*`` on its north edge. Inside each partition the
+SRAMs stand with their pin edge toward the pipeline that uses them, with a
+channel in front of the pins for access.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - Level and edge
+     - Pins
+     - Layer
+   * - Die west
+     - ``mark_*``, ``ack_*`` (132)
+     - M4
+   * - Die east
+     - ``grant_*``, ``credit_return`` (22), in the packer's order
+     - M4
+   * - Die north
+     - ``ring_in_*``, ``ring_clk``, ``ring_rst_n`` toward the west, ``ring_out_*`` toward the east (100)
+     - M5
+   * - Die south
+     - ``core_clk`` at the middle, ``core_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (14)
+     - M5
+   * - Slice south
+     - buses (160), ``core_clk``, ``core_rst_n``, ``slice_id``, test (176 in all)
+     - M5
+   * - Slice west and east
+     - ring in (51), ring out (49)
+     - M4
+   * - Scheduler south
+     - buses (236), ``core_clk``, ``core_rst_n``, test (250 in all)
+     - M5
+   * - Scheduler east, west and north
+     - packer (22), ring in (51), ring out (49)
+     - M4, M4, M5
+
+A slice's south edge has 1,375 M5 tracks for 176 pins, and the scheduler's
+has 1,666 for 250, so pin access does not limit either outline.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+Partitions route signals on M1 to M5. The top routes signals up to M7, with
+long runs east and west on M6 over the partitions and drops on M7. M8 and M9
+carry only power.
+
+Every level has M1 and M2 followpins. Each partition has vertical M5 straps
+and horizontal M6 straps, and offers its supply pins on M6. The M6 straps must
+leave at least 80% of the M6 tracks free for the top. A pair of 0.288 um
+straps every 4.32 um blocks about 12 of the 67 M6 tracks in that pitch (18%),
+which meets this. The top carries power on an M8 and M9 mesh, joined to the
+partitions' M6 straps and to the straps of its own regions by via stacks
+through M7.
+
+Static IR drop must stay within 3% a rail across the hierarchy. The drops of
+the levels add, so the limit is split as 1% inside each partition, from its M6
+supply pins to its cells, and 2% in the top, from the mesh to the partitions'
+pins and the top's own cells. The analysis counts 2 mW for each SRAM. The kit's
+SRAM view also carries an internal energy of 1.345 pJ a clock edge on each of
+its two clocks (about 4.5 mW at 830 MHz), so the flow gives the drop analysis
+a build-time copy of the view without internal power. Every figure that rests
+on that view is an estimate.
+
+Clocking
+--------
+
+``core_clk`` enters at the middle of the south edge and runs along the spine
+as a trunk, east and west, to each partition's clock pin on its south edge.
+Each partition builds its own tree to one insertion-delay target, and the top's
+tree balances its own registers and the trunk to the same target, so the port
+registers on both ends of every bus see nearly the same clock arrival. The
+target is the larger of the two partitions' insertion delays from their first
+clock tree runs.
+
+``ring_clk`` enters on the north edge toward the west and runs along the north
+strip to each partition's ``ring_clk`` pin near the top of its west edge. At
+a period of 10 ns the ring's skew has ample margin.
+
+In ``shift`` mode both clocks run at 10 ns through the same trees, and every
+clock gate is held open by ``scan_en | test_mode``.
+
+Latency budgets
+---------------
+
+Cycle 0 is the cycle whose starting edge registered the event at the block's
+port, as in the interface specification, section "Units and numbers". A mark
+must reach its updated calendar entry within 15 cycles, and a grant must reach
+the owning slice's bytes-in-flight update within 9, both without contention.
+
+.. list-table:: Mark to updated calendar entry, waiting or eligible destination
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - West input register, steering into the top's queue for the slice
+     - 2
+   * - Top queue to the slice's input register
+     - 1
+   * - Rate pipeline, input register to the output register of the reschedule
+     - at most 8
+   * - Hop to the scheduler's input register
+     - 1
+   * - New calendar entry written (slot read, then written with the ID)
+     - at most 2
+   * - Total
+     - at most 14
+
+An empty mark queue in the slice passes a record straight on, so it adds no
+cycle. The cycle to spare covers one turn lost to a pending notice in the rate
+pipeline's rotation.
+
+For an out destination the token sits in the slice as a pending notice. The
+record is merged with that notice and both go through the rate pipeline as one
+operation, which sends the insert with the new rate.
+
+.. list-table:: Mark to updated calendar entry, out destination
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - West input register, steering into the top's queue for the slice
+     - 2
+   * - Top queue to the slice's input register
+     - 1
+   * - Record and pending notice as one operation, to the insert's output register
+     - at most 8
+   * - Hop to the scheduler's input register
+     - 1
+   * - Insert written, destination waiting
+     - at most 2
+   * - Total
+     - at most 14
+
+A record does not wait for a notice of its destination that is already in the
+rate pipeline. It enters behind the notice, takes the notice's new departure
+when that writes back, and sends a reschedule. The reschedule follows the
+notice's insert on the same slice stream, so the scheduler already holds the
+destination as waiting and writes the new entry at once, within the same 14
+cycles. A notice that reaches the slice while a record of its destination is
+already in the pipeline waits for the record. That is contention in the sense
+of the interface specification, section "Latency bounds", and takes two passes.
+
+.. list-table:: Grant to bytes-in-flight update
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - Notice register beside the grant register to the slice's input register
+     - 1
+   * - Window pipeline, read to write
+     - at most 4
+   * - Total
+     - at most 5
+
+Within a window bank a grant goes ahead of an acknowledgment, so this path
+never waits for one.
+
+Token loop and the rate of one destination
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A destination can be granted again only after its insert has come back and
+drained.
+
+.. list-table:: Token loop
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Grant notice to the slice's input register
+     - 1
+   * - Rate pipeline, from the pending bit to the insert's output register
+     - at most 9
+   * - Hop to the scheduler's input register
+     - 1
+   * - Insert written
+     - at most 2
+   * - Wait for the slot after the drain pointer, drain, pick and grant register
+     - about 3 at ``SLOT_CYCLES`` 2
+   * - Total
+     - about 16
+
+One destination is therefore granted about once in 16 cycles at most, one
+sixteenth of the line rate. Full grant rate needs at least 16 active
+destinations with open windows, and credits on their channels, at every
+moment. The destination's own pace is at most one flit a slot (a gap of at
+least 16 sixteenths), which at ``SLOT_CYCLES`` up to 8 is never the tighter
+limit.
+
+Window overrun
+~~~~~~~~~~~~~~
+
+A window is open while bytes in flight are below the limit. The grant's
+update is written within 5 cycles of the grant. The status update that it
+causes leaves the slice's output register in the next cycle and reaches the
+scheduler's input register, and so its table, one cycle later, within 7 cycles
+of the grant. Even the shortest token loop, with the rate pipeline's SRAM read
+and write, is longer than 7 cycles. A destination granted with one byte of room left therefore takes at
+most one flit beyond its limit, and bytes in flight never exceed the limit by
+256 or more.
+
+Throughput and load
+-------------------
+
+The sustained workload is one mark, one acknowledgment and one grant in every
+cycle. Full rate assumes that each stream spreads over the slices so that no
+slice needs more than one rate operation a cycle on average.
+
+.. list-table:: Load on one slice under the sustained workload
+   :header-rows: 1
+
+   * - Resource
+     - Load a cycle
+     - Capacity a cycle
+   * - Rate pipeline (a quarter of the records and of the grant notices)
+     - about 0.5, up to 0.75 with uneven spread
+     - 1
+   * - Each window bank (a quarter of the grants and acknowledgments, over two banks)
+     - about 0.25
+     - 1
+   * - Messages to the scheduler (inserts and reschedules)
+     - about 0.375
+     - 0.8 (4 credits over a 5-cycle loop)
+
+With all traffic driven into one slice, records and notices both wait, and the
+rate pipeline takes them in turn. That slice then accepts about one mark every
+two cycles and the block grants about one flit every two cycles. With the
+workload's share of marks that move a departure, its messages to the scheduler
+stay near 0.75 a cycle, within the 0.8 that its credits allow.
+Acknowledgments keep about one a cycle, because the two window banks take up
+to two operations a cycle against about 1.5. Nothing is lost, because a
+notice is a pending bit and a record waits in its queue.
+
+Calendar wheel capacity
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The wheel has 512 slots of five entries, and the time base moves one slot
+every ``SLOT_CYCLES`` cycles, so it drains at most 5 / ``SLOT_CYCLES`` entries
+a cycle. The sustained workload needs about 1.5 a cycle, one insert for every
+grant and one reschedule for about every second mark. A slot drained with
+fewer than five entries loses the rest of its room for good.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SLOT_CYCLES``
+     - Entries a cycle
+     - Grant rate, workload mix
+     - Grant rate, no marks
+     - Full rate specified
+     - Slowest pace (cycles a flit)
+   * - 1
+     - 5.0
+     - 1
+     - 1
+     - yes
+     - 511
+   * - 2 (reset value)
+     - 2.5
+     - 1
+     - 1
+     - yes
+     - 1,022
+   * - 3
+     - 1.67
+     - 1, with 11% room
+     - 1
+     - no
+     - 1,533
+   * - 4
+     - 1.25
+     - at most 0.83
+     - 1
+     - no
+     - 2,044
+   * - 5
+     - 1.0
+     - at most 0.67
+     - 1 only with every slot full
+     - no
+     - 2,555
+   * - 6
+     - 0.83
+     - at most 0.56
+     - at most 0.83
+     - no
+     - 3,066
+   * - 7
+     - 0.71
+     - at most 0.48
+     - at most 0.71
+     - no
+     - 3,577
+   * - 8
+     - 0.63
+     - at most 0.42
+     - at most 0.63
+     - no
+     - 4,088
+
+The grant rates are upper bounds that assume every drained slot is full. Full
+grant rate is specified only for ``SLOT_CYCLES`` up to 2, because at 3 the
+11% of room does not cover slots drained part full. The slowest pace is an
+entry 511 slots ahead of the drain pointer, the farthest that the scheduler
+places one.
+
+Memory port use
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - Contents
+     - Use a cycle
+     - Under the sustained workload
+   * - 2 per slice, rate
+     - rate word, even and odd local IDs
+     - 1 read and at most 1 write for the pipeline's one operation
+     - 0.5 to 0.75 operations over both banks
+   * - 2 per slice, window
+     - window word, even and odd local IDs
+     - 1 read and 1 write per bank
+     - about 0.25 operations per bank
+   * - 4 in the scheduler, calendar
+     - one slot a word, banked by ``slot[1:0]``
+     - 1 read and 1 write per bank
+     - about 2 reads and 2 writes over four banks
+
+The calendar's drain reads and clears about 0.5 slots a cycle at
+``SLOT_CYCLES`` 2, and each insert or reschedule takes one read and one
+write. The clear sweep after a core reset uses every write port for 128
+cycles. Probes and destination commands use a cycle that the pipelines leave
+free, and complete within 64 cycles.
+
+Queue and credit sizing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every bus between partitions starts and ends at a register, so a credit
+returns to its sender no sooner than this loop allows.
+
+.. list-table:: Credit loop
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Sender's output register to the receiver's input register
+     - 1
+   * - Receiver's queue to its consumer
+     - 1
+   * - Credit register in the receiver
+     - 1
+   * - Hop to the sender's credit register
+     - 1
+   * - Sender's counter updated and the credit spent again
+     - 1
+   * - Round trip
+     - 5
+
+Each slice holds a mark queue and an acknowledgment queue of 8
+(``SLICE_QUEUE_DEPTH``), and the top starts with 8 credits for each after a
+core reset. Five credits keep one record a cycle flowing into a slice, and the
+other three let three records wait while the rate pipeline serves notices,
+before the top holds back. The top's own queues absorb the rest of a burst, so
+``mark_ready`` and ``ack_ready`` stay high under the sustained workload.
+
+The scheduler holds one input queue of 4 (``SCHED_QUEUE_DEPTH``) for each
+slice. Four credits over the 5-cycle loop let a slice send 0.8 messages a
+cycle, twice the 0.375 that it sends under the sustained workload. The four
+queues together feed the calendar about 1.5 messages a cycle.
+
+A station on a bus adds one cycle each way to its loop. One station on the
+records' path makes the loop 7 cycles, still within the 8 credits, and on the
+scheduler's path it leaves 4 / 7, or 0.57 messages a cycle per slice.
+
+Word formats
+------------
+
+The rate word holds one destination's pacing state in 64 bits.
+
+.. list-table:: Rate word
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Width
+     - Range and what it covers
+   * - rate
+     - 11:0
+     - 12
+     - 8 to 4,095 in 1/4096 flit a slot, from one flit in 512 slots to one a slot
+   * - gap
+     - 24:12
+     - 13
+     - ``floor(65535 / rate)``, from 16 at rate 4,095 to 8,191 at rate 8 (511.9 slots)
+   * - alpha
+     - 32:25
+     - 8
+     - mark fraction in 1/256, which never exceeds 241
+   * - rtt
+     - 42:33
+     - 10
+     - RTT average in units of 16 timestamp ticks, saturating at 1,023 (16,368 ticks), the unit of ``DELAY_TARGET``
+   * - dep
+     - 58:43
+     - 16
+     - departure in 1/16 slot modulo 4,096 slots
+   * - last_inc
+     - 63:59
+     - 5
+     - update period of the last increase, modulo 32
+   * - Total
+     -
+     - 64
+     -
+
+The widths add to 12 + 13 + 8 + 10 + 16 + 5 = 64. The gap at the lowest rate
+is 8,191, the largest 13-bit value. The mark fraction moves by
+``(256 - alpha) >> 4`` on a marked record, which is 0 once alpha exceeds 240,
+so from 0 it climbs to 241 at most and a cut takes less than 241 / 512 of the
+rate. The RTT sample is clamped to 1,023 before the average, so the average
+never leaves 10 bits.
+
+The departure wraps every 4,096 slots. A departure in flight lies at most one
+gap (511.9 slots) ahead of ``now``, well inside the forward half of that range.
+The clamp reads ``x - now`` as a signed 16-bit value, so a departure more than
+2,048 slots in the past reads as lying in the future and is clamped to
+``now + gap``. Such a destination waits at most one gap longer than it should.
+At ``SLOT_CYCLES`` 2, 2,048 slots is 4,096 cycles.
+
+The period count ``p = (T >> PERIOD_SHIFT) mod 32`` counts at most 31 update
+periods between two records of a destination, and a destination silent for 32
+or more periods gets its increases modulo 32. At ``PERIOD_SHIFT`` 6 (the reset
+value) a period is 64 slots, so 32 periods are 2,048 slots. ``T`` has 16 bits,
+so ``T >> PERIOD_SHIFT`` runs through all 32 values of ``p`` only for
+``PERIOD_SHIFT`` up to 11. At 12 it would have 16 values and wrap to 0 after
+15, so a record just after a wrap of ``T`` would count 17 periods instead of 1.
+``PERIOD_SHIFT`` is therefore limited to 11, and larger values are rejected.
+
+The window word uses 42 of its 64 bits: bytes in flight (21), limit (20) and
+the last status sent (1). Bytes in flight can exceed a limit of at most
+2^20 - 1 by less than one flit, and 2^20 + 255 fits in 21 bits. A calendar
+word holds a count (3 bits) and five 10-bit IDs, 53 bits in all.
+
+Partition port budgets
+----------------------
+
+The bus plan (document *grebe-ccu bus plan*) puts every bus between partitions
+on register-to-register hops through the top with no stations. The longest hop
+runs from the scheduler's east corner to slice 0 near the west column, about
+370 um east and west, plus the drops into the spine and the detours, about
+450 um in all. A wire on M6 with repeaters in the channels and the spine costs
+about 0.5 ps a micron at the slow corner, so the hop takes about 225 ps. With
+the via stacks down to the M5 pins at both ends it is budgeted at 250 ps.
+
+The remaining 955 ps of the 1,205 ps cycle are split equally between the
+sending and the receiving partition, 477.5 ps each. That share holds the
+clock-to-output or the setup time, the pin's buffer, the 30 ps uncertainty
+and the skew between the two ends. A port that is registered at the pin uses
+little of it, so most of each share is margin for the top's wire. Each partition's
+constraints set the outside of its ports to the period less its share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Inside the partition
+     - Outside the partition
+   * - Core buses between partitions and ``core_rst_n``
+     - 477.5 ps
+     - 727.5 ps
+   * - Ring ports and ``ring_rst_n``, on 10 ns
+     - 4,875 ps
+     - 5,125 ps
+   * - Scheduler ``grant_*`` out and ``credit_return`` in
+     - 400 ps
+     - 805 ps
+   * - ``scan_in`` and ``scan_out``
+     - 60% of the period
+     - 40% of the period
+
+The ring uses the same split of its own period. The packer interface leaves
+420 ps inside the block (1,205 ps less 785 ps), and the top's part of it is
+only the run across the 8 um east column with its via stacks, about 20 ps, so
+the scheduler keeps 400 ps. Port budgets count from the mean clock arrival at
+the level's registers, so insertion delay is not part of them and skew is.
+
+Flat timing across the levels, with the extracted parasitics of every level,
+checks these budgets, and the bus plan gains a station only where that timing
+asks for one.
