@@ -3,7 +3,7 @@
 package ccu_pkg;
 
   // sizing
-  localparam int DESTS_PER_SLICE = 256;
+  localparam int DESTS_PER_SLICE = 192;
   localparam int SLICES          = 4;
   localparam int LOCAL_W         = 8;
   localparam int DEST_W          = 10;
