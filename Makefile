@@ -1,0 +1,181 @@
+# grebe-ccu build
+
+LEVEL ?= ccu_slice
+PARTITIONS := ccu_slice ccu_sched
+BUILD := build/$(LEVEL)
+REPORTS := $(BUILD)/reports
+FINAL := $(BUILD)/final
+LOGS := $(BUILD)/logs
+
+include tools/tools.mk
+
+.PHONY: synth floorplan global_place place cts global_route route final views gds image check_floorplan test_floorplan_check clean FORCE
+.DELETE_ON_ERROR:
+
+# Platform files
+PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR := $(PLATFORM_DIR)/lef
+
+# Slow- and fast-corner libraries of each threshold in use
+# RVT comes first, so it gives the flops and the clock buffers. SLVT is left
+# out while LVT closes the period, which keeps its share at 0.
+VTS ?= RVT LVT
+cell_libs = $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+CELL_LIBS := $(foreach vt,$(VTS),$(call cell_libs,$(vt),SS))
+FAST_CELL_LIBS := $(foreach vt,$(VTS),$(call cell_libs,$(vt),FF))
+MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
+
+# The SRAM's one typical view serves both corners. The router reads a library
+# name only once, so the fast corner reads a copy under a name of its own.
+FAST_MACRO_LIBS := build/macros/fakeregfile_128x64_fast.lib
+build/macros/%_fast.lib: $(LIB_DIR)/%.lib
+	mkdir -p $(@D)
+	sed '1s/^library *( *$* *)/library($*_fast)/' $< > $@
+CELL_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
+             $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(LEF_DIR)/fakeregfile_128x64.lef
+
+# Cells kept out of synthesis
+# Flops without a scan twin (DFFHQx4, the asynchronous-reset DFFASRHQN and the
+# falling-edge DFFL), latches, the scan flops that the swap puts in later, and
+# the smallest cells, which crowd the pins.
+DONT_USE := DFFHQx4* DFFASRHQN* DFFL* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*
+LAYOUT_DONT_USE := $(filter-out SDF*,$(DONT_USE))
+
+# Sources, as the level's design description lists them
+RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(LEVEL).json)
+SDC := flow/constraints/$(LEVEL).sdc $(if $(filter $(LEVEL),$(PARTITIONS)),flow/constraints/partition_budgets.tcl)
+SETTINGS := flow/settings/$(LEVEL).tcl $(if $(filter $(LEVEL),$(PARTITIONS)),flow/settings/partitions.tcl)
+
+# Partition views at the top
+ifeq ($(LEVEL),grebe_ccu)
+BLACKBOXES := $(PARTITIONS)
+VIEWS := $(foreach part,$(PARTITIONS),$(foreach view,.lef _slow.lib _fast.lib,build/$(part)/final/$(part)$(view)))
+else
+BLACKBOXES :=
+VIEWS :=
+endif
+LEFS := $(CELL_LEFS) $(filter %.lef,$(VIEWS))
+SLOW_LIBS := $(CELL_LIBS) $(MACRO_LIBS) $(filter %_slow.lib,$(VIEWS))
+FAST_LIBS := $(FAST_CELL_LIBS) $(FAST_MACRO_LIBS) $(filter %_fast.lib,$(VIEWS))
+
+# Stages in order, each saved as build/LEVEL/STAGE.odb and .def
+FLOORPLAN_STAGES := 2_1_floorplan 2_2_tapcell 2_3_pdn 2_4_pins 2_5_scan_swap
+PLACE_STAGES := 3_1_global_place_initial 3_2_scan_stitch 3_3_global_place 3_4_repair_design 3_5_detail_place
+CTS_STAGES := 4_1_cts 4_2_cts_repair
+ROUTE_STAGES := 5_1_route_global 5_2_route_repair 5_3_route_detail 5_4_route_fill
+FINISH_STAGES := 6_1_finish
+STAGES := $(FLOORPLAN_STAGES) $(PLACE_STAGES) $(CTS_STAGES) $(ROUTE_STAGES) $(FINISH_STAGES)
+script_of = flow/$(shell echo $(1) | sed 's/^[0-9]_[0-9]_//').tcl
+STAGE_PAIRS := $(filter-out :%,$(join $(STAGES),$(addprefix :,none $(STAGES))))
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_5_scan_swap.odb
+global_place: $(BUILD)/3_3_global_place.odb
+place: $(BUILD)/3_5_detail_place.odb
+cts: $(BUILD)/4_2_cts_repair.odb
+global_route: $(BUILD)/5_2_route_repair.odb
+route: $(BUILD)/5_4_route_fill.odb
+final: $(BUILD)/6_1_finish.odb
+views: $(FINAL)/$(LEVEL).lef $(FINAL)/$(LEVEL)_slow.lib $(FINAL)/$(LEVEL)_fast.lib
+gds: $(FINAL)/$(LEVEL).gds
+image: $(FINAL)/$(LEVEL).png
+
+$(REPORTS) $(LOGS):
+	mkdir -p $@
+
+# Stamps
+# A stage reruns when the content of its inputs changes. Its stamp holds their
+# checksums and is written only when these differ, so a rebuilt input with the
+# same content leaves the later stages alone.
+$(BUILD)/%.stamp: FORCE | $(REPORTS) $(LOGS)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis
+$(BUILD)/1_synth.stamp: designs/$(LEVEL).json $(RTL) $(SDC) tools/synth.tcl tools/tools.mk scripts/cell_counts.py
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
+	@echo "synthesis: $(LEVEL)"
+	@SYNTH_TOP=$(LEVEL) SYNTH_RTL="$(RTL)" SYNTH_BLACKBOXES="$(BLACKBOXES)" SYNTH_SDC=$(firstword $(SDC)) \
+	  SYNTH_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	  SYNTH_NETLIST=$@ SYNTH_REPORTS=$(REPORTS) SYNTH_EFFORT=$(SYNTH_EFFORT) SIGNOFF_SDC_DIR=/opt/signoff \
+	  THREADS=$(THREADS) /usr/bin/time -f "synthesis: %e s" $(SYNTH_CMD) > $(LOGS)/1_synth.log 2>&1 \
+	  || (tail -20 $(LOGS)/1_synth.log; exit 1)
+	@tail -1 $(LOGS)/1_synth.log
+	python3 scripts/cell_counts.py $@ --top $(LEVEL) --out $(REPORTS)/synth_counts.txt
+
+# Layout stages
+LAYOUT_ENV = LEVEL=$(LEVEL) FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
+  RESULTS_DIR=$(BUILD) REPORTS_DIR=$(REPORTS) NETLIST=$(BUILD)/1_synth.v \
+  LEFS="$(LEFS)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" DONT_USE="$(LAYOUT_DONT_USE)" THREADS=$(THREADS) \
+  FINAL_DIR=$(FINAL) STAGE_HOOK=$(CURDIR)/$(PNR_HOOK)
+
+# Stages from the clock tree on repair and report at both corners
+corners_of = $(if $(filter $(1),$(CTS_STAGES) $(ROUTE_STAGES) $(FINISH_STAGES)),slow fast,slow)
+COMMON := flow/common.tcl $(SETTINGS) $(SDC) $(PNR_HOOK)
+
+$(BUILD)/2_1_floorplan.stamp: $(BUILD)/1_synth.v $(VIEWS)
+$(BUILD)/2_3_pdn.stamp: flow/grid_partition.tcl flow/grid_top.tcl
+define stage_rule
+$(BUILD)/$(1).stamp: $(call script_of,$(1)) $(COMMON) $(if $(2),$(BUILD)/$(2).odb) $(if $(filter fast,$(call corners_of,$(1))),$(FAST_MACRO_LIBS))
+$(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
+	@echo "layout: $(LEVEL) $(1)"
+	@$(LAYOUT_ENV) CORNERS="$(call corners_of,$(1))" STAGE=$(basename $(notdir $(call script_of,$(1)))) /usr/bin/time -f "$(1): %e s" \
+	  $(PNR_CMD) $(call script_of,$(1)) > $(LOGS)/$(1).log 2>&1 || (tail -30 $(LOGS)/$(1).log; exit 1)
+	@tail -1 $(LOGS)/$(1).log
+endef
+$(foreach pair,$(STAGE_PAIRS),$(eval $(call stage_rule,$(word 1,$(subst :, ,$(pair))),$(filter-out none,$(word 2,$(subst :, ,$(pair)))))))
+
+# Hand-off views of a partition for the top
+# Each corner's timing model is written in a session that has loaded that
+# corner alone, because with both loaded the fast model takes the slow
+# clock-to-output.
+$(BUILD)/6_2_views_slow.stamp $(BUILD)/6_2_views_fast.stamp: flow/finish_views.tcl $(COMMON) $(BUILD)/6_1_finish.odb
+$(FINAL)/$(LEVEL)_%.lib: $(BUILD)/6_2_views_%.stamp
+	@echo "layout: $(LEVEL) $* view"
+	@$(LAYOUT_ENV) CORNERS=$* STAGE=finish_views /usr/bin/time -f "6_2_views_$*: %e s" \
+	  $(PNR_VIEW_CMD) flow/finish_views.tcl > $(LOGS)/6_2_views_$*.log 2>&1 || (tail -30 $(LOGS)/6_2_views_$*.log; exit 1)
+	@tail -1 $(LOGS)/6_2_views_$*.log
+$(FINAL)/$(LEVEL).lef: $(FINAL)/$(LEVEL)_slow.lib ;
+
+build/%.lef build/%_slow.lib build/%_fast.lib: FORCE
+	@$(MAKE) --no-print-directory views LEVEL=$(firstword $(subst /, ,$*))
+
+# Layout stream, with every cell's layout merged in
+# The SRAM has no layout in the kit, so it stays an empty cell that sign-off
+# takes as a black box; any other cell without a layout stops the merge.
+GDS_ALLOW_EMPTY := fakeregfile_.*
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+BLOCK_GDS := $(foreach part,$(BLACKBOXES),build/$(part)/final/$(part).gds)
+$(BUILD)/6_3_gds.stamp: flow/finish_gds.py $(BUILD)/6_1_finish.odb $(BLOCK_GDS)
+$(FINAL)/$(LEVEL).gds: $(BUILD)/6_3_gds.stamp
+	@echo "layout: $(LEVEL) stream"
+	@/usr/bin/time -f "6_3_gds: %e s" $(GDS_CMD) flow/finish_gds.py -rd def=$(FINAL)/$(LEVEL).def -rd out=$@ \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd layer_map=$(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  -rd lefs="$(LEFS)" -rd gds="$(CELL_GDS) $(BLOCK_GDS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
+	  > $(LOGS)/6_3_gds.log 2>&1 || (tail -30 $(LOGS)/6_3_gds.log; exit 1)
+	@tail -1 $(LOGS)/6_3_gds.log
+
+build/%.gds: FORCE
+	@$(MAKE) --no-print-directory gds LEVEL=$(firstword $(subst /, ,$*))
+
+# Layout picture
+$(FINAL)/$(LEVEL).png: $(BUILD)/6_1_finish.odb flow/finish_image.tcl
+	@echo "layout: $(LEVEL) picture"
+	@LEFS="$(LEFS)" DEF=$(FINAL)/$(LEVEL).def IMAGE=$@ $(IMAGE_CMD) flow/finish_image.tcl > $(LOGS)/6_4_image.log 2>&1 \
+	  || (tail -30 $(LOGS)/6_4_image.log; exit 1)
+
+# Floorplan and scan targets of the placed design
+check_floorplan: $(BUILD)/3_5_detail_place.odb
+	python3 scripts/check_floorplan.py --level $(LEVEL) --def $(BUILD)/3_5_detail_place.def --lef $(CELL_LEFS) $(filter %.lef,$(VIEWS))
+
+test_floorplan_check:
+	python3 tests/floorplan_check_test.py
+
+clean:
+	rm -rf $(BUILD)

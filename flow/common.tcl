@@ -1,0 +1,144 @@
+# Layout session set-up
+
+set level $::env(LEVEL)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set flow_dir $::env(FLOW_DIR)
+set platform $::env(PLATFORM_DIR)
+source $flow_dir/settings/$level.tcl
+set_thread_count $::env(THREADS)
+
+# Let the router's own checks end the stage
+if {[info exists ::env(STAGE_HOOK)] && $::env(STAGE_HOOK) ne ""} {
+  source $::env(STAGE_HOOK)
+}
+
+# Read the timing views of the stage's corners
+# Placement times the slow corner alone. From the clock tree on, both corners
+# are loaded so that hold is repaired where it is tightest.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIBS) {
+      read_liberty -corner $corner $lib
+    }
+  }
+} else {
+  foreach lib $::env([string toupper $corners]_LIBS) {
+    read_liberty $lib
+  }
+}
+
+# Constraints of the functional mode, with the platform's wire values and the
+# cells that repairs may not use
+proc read_constraints {} {
+  set ::mode func
+  read_sdc $::flow_dir/constraints/$::level.sdc
+  source $::platform/setRC.tcl
+  set_dont_use $::env(DONT_USE)
+}
+
+proc load_stage {name} {
+  read_db $::results/$name.odb
+  read_constraints
+}
+
+proc save_stage {name} {
+  write_db $::results/$name.odb
+  write_def $::results/$name.def
+}
+
+# The scan twin of a plain flop, or an empty string
+proc scan_twin {master_name} {
+  if {[regsub {^DFFHQN(x[0-9]+)_ASAP7_75t_(\w+)$} $master_name {SDFH\1_ASAP7_75t_\2} twin]} {
+    return $twin
+  }
+  return ""
+}
+
+# Stop on any SRAM that lies outside the core, off the site grid or over another
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else { continue } }]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {![$inst isPlaced]} {
+      error "check: $name is not placed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "check: $name lies outside the core"
+    }
+    if {([$box xMin] - [$core xMin]) % $site_width || ([$box yMin] - [$core yMin]) % $row_height} {
+      error "check: $name is off the site grid"
+    }
+    foreach other $macros {
+      if {$other eq $inst} continue
+      set obox [$other getBBox]
+      if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+        error "check: $name overlaps [$other getName]"
+      }
+    }
+  }
+  puts "check: [llength $macros] macros legal"
+}
+
+# Stop on a supply pin that is on no net, or, once the cells are legal, on a
+# supply net that the grid leaves open
+proc check_supplies {{grid legal}} {
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "check: [$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+        incr open
+      }
+    }
+  }
+  if {$open} {
+    error "check: $open supply pins are unconnected"
+  }
+  if {$grid eq "legal"} {
+    foreach net {VDD VSS} {
+      check_power_grid -net $net
+    }
+  }
+  puts "check: supplies connected"
+}
+
+# Stop on an endpoint, port or clock pin that the constraints leave untimed
+proc check_constraints {} {
+  if {![check_setup -verbose]} {
+    error "check: the constraints leave gaps"
+  }
+  puts "check: constraints complete"
+}
+
+# Remove the buffers and ties that drove a net which nothing reads any more
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "NULL"} return
+    set next NULL
+    set input [$driver findITerm A]
+    if {$input ne "NULL"} {
+      set next [$input getNet]
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}

@@ -1,0 +1,27 @@
+# Top grid
+
+# Rails and straps of the top's own cells
+# The spine and the west column get the partitions' own pattern on M1 to M6.
+# M7 runs over the whole die, joins the partitions' M6 straps and meets the M8
+# and M9 mesh above. Cuts from M6 to M7 stand 78 nm apart and from M8 to M9
+# 114 nm, since the stock arrays there break the kit's via spacing.
+define_pdn_grid -name core -voltage_domains Core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partition supplies
+# Each partition offers VDD and VSS as its M6 straps; the M7 straps that pass
+# over it drop onto them.
+define_pdn_grid -name partitions -voltage_domains Core -macro -cells {ccu_slice ccu_sched} -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078

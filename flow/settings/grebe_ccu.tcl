@@ -1,0 +1,47 @@
+# Top settings
+
+# Outline
+# The partitions stand in one row, west to east, with plain channels between
+# them. The top's own logic takes the west column, sized at its utilization,
+# and the spine below the row carries the buses, repeaters and clock trunk.
+set outline top
+set partition_row {u_slice0 u_slice1 u_slice2 u_slice3 u_sched}
+set utilization 0.50
+set core_margin 1.08
+set channel 6.048
+set spine_height 15.12
+set north_height 4.32
+set east_width 6.048
+set place_density 0.60
+
+# Keep-outs round each partition
+set macro_halo 1.08
+set macro_channel 0.0
+
+# Routing layers
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set pin_layers {M4 M5}
+
+# Pins by edge
+# Grants and credit returns leave the east edge in the packer's order, north
+# to south, each bus from bit 0.
+set pin_sides {
+  west  {mark_* ack_*}
+  north {ring_in_* ring_out_* ring_clk ring_rst_n}
+  south {core_clk core_rst_n scan_en test_mode scan_in* scan_out*}
+}
+set pin_order {
+  east {grant_valid grant_vc* grant_dest* credit_return*}
+}
+set pin_west_top {}
+
+# Power grid
+set power_grid top
+
+# Scan chains by clock; each passes through the partitions after the top's own flops
+set scan_chains {
+  core_clk {0 1 2 3}
+  ring_clk {4}
+}
+set scan_partitions $partition_row

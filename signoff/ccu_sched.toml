@@ -1,0 +1,215 @@
+include = "signoff/ccu_sched.limits.toml"
+design = "designs/ccu_sched.json"
+
+[files]
+synth = "build/ccu_sched/1_synth.v"
+def = "build/ccu_sched/3_5_detail_place.def"
+gds = "build/ccu_sched/final/ccu_sched.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/ccu_sched.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/ccu_sched.sdc"]
+
+# Port budgets derived from the bus plan (see the plan, Partition port budgets)
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.7275]
+
+[[timing.port]]
+name = "sched_in_valid*"
+modes = ["func"]
+input_ns = [0.0, 0.7275]
+
+[[timing.port]]
+name = "sched_in_kind*"
+modes = ["func"]
+input_ns = [0.0, 0.7275]
+
+[[timing.port]]
+name = "sched_in_local*"
+modes = ["func"]
+input_ns = [0.0, 0.7275]
+
+[[timing.port]]
+name = "sched_in_slot*"
+modes = ["func"]
+input_ns = [0.0, 0.7275]
+
+[[timing.port]]
+name = "window_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.7275]
+
+[[timing.port]]
+name = "sched_in_credit*"
+modes = ["func"]
+output_ns = [0.0, 0.7275]
+
+[[timing.port]]
+name = "slice_grant_*"
+modes = ["func"]
+output_ns = [0.0, 0.7275]
+
+[[timing.port]]
+name = "slice_due_*"
+modes = ["func"]
+output_ns = [0.0, 0.7275]
+
+[[timing.port]]
+name = "time_out*"
+modes = ["func"]
+output_ns = [0.0, 0.7275]
+
+[[timing.port]]
+name = "credit_return*"
+modes = ["func"]
+input_ns = [0.0, 0.815]
+
+[[timing.port]]
+name = "grant_*"
+modes = ["func"]
+output_ns = [0.0, 0.815]
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["func"]
+input_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "scan_in[4]"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out[4]"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.482]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.482]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "sched_in_valid*"
+modes = ["shift"]
+input_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "sched_in_kind*"
+modes = ["shift"]
+input_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "sched_in_local*"
+modes = ["shift"]
+input_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "sched_in_slot*"
+modes = ["shift"]
+input_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "window_in_*"
+modes = ["shift"]
+input_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "sched_in_credit*"
+modes = ["shift"]
+output_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "slice_grant_*"
+modes = ["shift"]
+output_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "slice_due_*"
+modes = ["shift"]
+output_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "time_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "credit_return*"
+modes = ["shift"]
+input_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "grant_*"
+modes = ["shift"]
+output_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "scan_in[4]"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out[4]"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

@@ -1,0 +1,260 @@
+include = "signoff/ccu_slice.limits.toml"
+design = "designs/ccu_slice.json"
+
+[files]
+synth = "build/ccu_slice/1_synth.v"
+def = "build/ccu_slice/3_5_detail_place.def"
+gds = "build/ccu_slice/final/ccu_slice.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/ccu_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/ccu_slice.sdc"]
+
+[[crossing]]
+scheme = "static"
+from = ["slice_id"]
+reason = "tied to a constant at each slice instance by the top"
+
+# Port budgets derived from the bus plan (see the plan, Partition port budgets)
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.7275]
+
+[[timing.port]]
+name = "mark_in_valid"
+modes = ["func"]
+input_ns = [0.0, 0.7275]
+
+[[timing.port]]
+name = "mark_in_data*"
+modes = ["func"]
+input_ns = [0.0, 0.7275]
+
+[[timing.port]]
+name = "ack_in_valid"
+modes = ["func"]
+input_ns = [0.0, 0.7275]
+
+[[timing.port]]
+name = "ack_in_data*"
+modes = ["func"]
+input_ns = [0.0, 0.7275]
+
+[[timing.port]]
+name = "grant_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.7275]
+
+[[timing.port]]
+name = "due_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.7275]
+
+[[timing.port]]
+name = "time_in*"
+modes = ["func"]
+input_ns = [0.0, 0.7275]
+
+[[timing.port]]
+name = "sched_out_credit"
+modes = ["func"]
+input_ns = [0.0, 0.7275]
+
+[[timing.port]]
+name = "mark_in_credit"
+modes = ["func"]
+output_ns = [0.0, 0.7275]
+
+[[timing.port]]
+name = "ack_in_credit"
+modes = ["func"]
+output_ns = [0.0, 0.7275]
+
+[[timing.port]]
+name = "sched_out_valid"
+modes = ["func"]
+output_ns = [0.0, 0.7275]
+
+[[timing.port]]
+name = "sched_out_kind"
+modes = ["func"]
+output_ns = [0.0, 0.7275]
+
+[[timing.port]]
+name = "sched_out_local*"
+modes = ["func"]
+output_ns = [0.0, 0.7275]
+
+[[timing.port]]
+name = "sched_out_slot*"
+modes = ["func"]
+output_ns = [0.0, 0.7275]
+
+[[timing.port]]
+name = "window_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.7275]
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["func"]
+input_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["func"]
+input_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["func"]
+output_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "scan_in[4]"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out[4]"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.482]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.482]
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "mark_in_valid"
+modes = ["shift"]
+input_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "mark_in_data*"
+modes = ["shift"]
+input_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "ack_in_valid"
+modes = ["shift"]
+input_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "ack_in_data*"
+modes = ["shift"]
+input_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "grant_in_*"
+modes = ["shift"]
+input_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "due_in_*"
+modes = ["shift"]
+input_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "time_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "sched_out_credit"
+modes = ["shift"]
+input_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "mark_in_credit"
+modes = ["shift"]
+output_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "ack_in_credit"
+modes = ["shift"]
+output_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "sched_out_valid"
+modes = ["shift"]
+output_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "sched_out_kind"
+modes = ["shift"]
+output_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "sched_out_local*"
+modes = ["shift"]
+output_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "sched_out_slot*"
+modes = ["shift"]
+output_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "window_out_*"
+modes = ["shift"]
+output_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["shift"]
+output_ns = [0.0, 5.125]
+
+[[timing.port]]
+name = "scan_in[4]"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out[4]"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
