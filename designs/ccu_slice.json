@@ -57,6 +57,7 @@
       "rtl/ccu_ingress.sv",
       "rtl/grebe_ccu.sv",
       "tb/ccu_ref_pkg.sv",
+      "tb/ccu_ring_pkg.sv",
       "tb/grebe_ccu_tb.sv"
     ],
     "inc": [

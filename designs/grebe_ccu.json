@@ -57,6 +57,7 @@
     "top": "grebe_ccu_tb",
     "files": [
       "tb/ccu_ref_pkg.sv",
+      "tb/ccu_ring_pkg.sv",
       "tb/grebe_ccu_tb.sv"
     ],
     "inc": [
@@ -81,7 +82,9 @@
   "spec": "doc/interface.rst",
   "model": "tb/ccu_ref_pkg.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "ccu_slice",
+    "ccu_sched"
   ],
   "platform": "asap7",
   "flow": {

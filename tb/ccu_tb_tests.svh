@@ -1,0 +1,1406 @@
+// grebe-ccu testbench runs
+
+  // Local IDs spread over channels and banks, all in range. The stride is a
+  // prime that does not divide DESTS_PER_SLICE, so the IDs do not repeat.
+  localparam int SPREAD = (DESTS_PER_SLICE % 37 != 0) ? 37 : 41;
+
+  function automatic int dest_of(int slice, int index);
+    return slice * 256 + ((index * SPREAD + 11) % DESTS_PER_SLICE);
+  endfunction
+
+  function automatic int index_on_channel(int vc, int nth);
+    int found;
+    found = 0;
+    for (int k = 0; k < DESTS_PER_SLICE; k++) begin
+      if (((dest_of(0, k)) & 7) == vc) begin
+        if (found == nth) return k;
+        found++;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic use_generator(input int dests[$]);
+    for (int s = 0; s < SLICES; s++) begin
+      generator_dests[s].delete();
+      generator_index[s] = 0;
+    end
+    foreach (dests[i]) generator_dests[dests[i] >> 8].push_back(dests[i]);
+  endtask
+
+  task automatic traffic_on(input int packer_min, input int packer_max);
+    packer_latency_min = packer_min;
+    packer_latency_max = packer_max;
+    packer_hold        = 0;
+    ack_auto           = 1;
+    ack_age            = 40;
+    ack_generator_on   = 1;
+    mark_generator_on  = 1;
+  endtask
+
+  // Reset values of every register
+  task automatic check_reset_values();
+    reg_check(NODE_TOP, TOP_ID, ID_TOP, "top ID");
+    reg_check(NODE_TOP, TOP_STATUS, {31'd0, top_status_expected}, "top STATUS");
+    reg_check(NODE_TOP, TOP_DROP_COUNT, drop_count_expected, "DROP_COUNT");
+    for (int s = 0; s < SLICES; s++) begin
+      automatic int slice = s;
+      config_jobs++;
+      fork
+        begin
+          int node;
+          node = slice + 1;
+          reg_check(node, SLICE_ID, ID_SLICE + slice, "slice ID");
+          reg_check(node, SLICE_STATUS, {31'd0, model.slice_clamped[slice]}, "slice STATUS");
+          reg_check(node, SLICE_AI_STEP, AI_STEP_RESET, "AI_STEP");
+          reg_check(node, SLICE_PERIOD_SHIFT, PERIOD_SHIFT_RESET, "PERIOD_SHIFT");
+          reg_check(node, SLICE_DELAY_TARGET, DELAY_TARGET_RESET, "DELAY_TARGET");
+          reg_check(node, SLICE_DEST_RATE, DEST_RATE_RESET, "DEST_RATE");
+          reg_check(node, SLICE_DEST_LIMIT, DEST_LIMIT_RESET, "DEST_LIMIT");
+          reg_check(node, SLICE_DEST_CTRL, 0, "DEST_CTRL");
+          reg_check(node, SLICE_STAMP_LOCAL, 0, "STAMP_LOCAL");
+          reg_check(node, SLICE_STAMP_TIME, 0, "slice STAMP_TIME");
+          reg_check(node, SLICE_PROBE_SELECT, 0, "PROBE_SELECT");
+          reg_check(node, SLICE_PROBE_LOW, 0, "PROBE_LOW");
+          reg_check(node, SLICE_PROBE_HIGH, 0, "PROBE_HIGH");
+          reg_check(node, SLICE_PROBE_FLAGS, 0, "PROBE_FLAGS");
+          config_jobs--;
+        end
+      join_none
+    end
+    reg_check(NODE_SCHEDULER, SCHED_ID, ID_SCHED, "scheduler ID");
+    reg_check(NODE_SCHEDULER, SCHED_STATUS, 0, "scheduler STATUS");
+    reg_check(NODE_SCHEDULER, SCHED_SLOT_CYCLES, SLOT_CYCLES_RESET, "SLOT_CYCLES");
+    reg_check(NODE_SCHEDULER, SCHED_START, 0, "START");
+    reg_check(NODE_SCHEDULER, SCHED_STAMP_DEST, 0, "STAMP_DEST");
+    reg_check(NODE_SCHEDULER, SCHED_STAMP_TIME, 0, "scheduler STAMP_TIME");
+    for (int v = 0; v < VCS; v++) begin
+      reg_check(NODE_SCHEDULER, SCHED_INIT_CREDIT + v, INIT_CREDIT_RESET, $sformatf("INIT_CREDIT[%0d]", v));
+      reg_check(NODE_SCHEDULER, SCHED_CREDIT + v, 0, $sformatf("CREDIT[%0d]", v));
+    end
+    wait (config_jobs == 0);
+  endtask
+
+  // Sustained workload
+
+  task automatic test_workload();
+    int     dests[$];
+    int     rates[$];
+    int     limits[$];
+    int     audit[$];
+    int     paced[4];
+    longint grants_before;
+    longint marks_before;
+    longint acks_before;
+    longint measure_from;
+    longint offered_marks;
+    longint offered_acks;
+    realtime start_ns;
+    paced = '{128, 256, 512, 1024};
+
+    power_on(2.5);
+    model.record_latency_max = 64;
+    model.notice_latency_max = 64;
+    for (int s = 0; s < SLICES; s++) begin
+      automatic int slice = s;
+      config_jobs++;
+      fork
+        begin
+          configure_slice(slice, 16, 11, 1023);
+          config_jobs--;
+        end
+      join_none
+    end
+    wait (config_jobs == 0);
+
+    // line-rate destinations first, then the paced and small windows
+    for (int group = 0; group < 3; group++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int k = 0; k < 32; k++) begin
+          int rate;
+          int limit;
+          int kind;
+          rate  = (k % 4 == 3) ? paced[(k / 4) % 4] : 4095;
+          limit = (k % 8 == 5) ? 1024 : 65536;
+          kind  = (k % 4 == 3) ? 2 : ((k % 8 == 5) ? 1 : 0);
+          if (kind != group) continue;
+          dests.push_back(dest_of(s, k));
+          rates.push_back(rate);
+          limits.push_back(limit);
+          if (kind != 0 || k < 2) audit.push_back(dest_of(s, k));
+        end
+      end
+    end
+    note($sformatf("enabling %0d destinations", dests.size()));
+    enable_list(dests, rates, limits);
+    use_generator(dests);
+    start_grants();
+    traffic_on(16, 48);
+    generator_ce_permille = 125;
+
+    // warm-up, then the measurement window
+    wait_cycles(800);
+    grants_before = grant_total;
+    marks_before  = mark_total;
+    acks_before   = ack_total;
+    offered_marks = mark_offered;
+    offered_acks  = ack_offered;
+    measure_from  = cycle;
+    start_ns      = $realtime;
+    wait_cycles(2000);
+    note($sformatf("measured cycles %0d to %0d: %0d grants, %0d marks, %0d acknowledgments", measure_from, cycle,
+                   grant_total - grants_before, mark_total - marks_before, ack_total - acks_before));
+    note($sformatf("a mark was offered in %0d cycles and an acknowledgment in %0d cycles of the 2000",
+                   mark_offered - offered_marks, ack_offered - offered_acks));
+    $display("FIGURE grant_permille %0d", (grant_total - grants_before) * 1000 / 2000);
+    $display("FIGURE mark_permille %0d", (mark_total - marks_before) * 1000 / 2000);
+    $display("FIGURE ack_permille %0d", (ack_total - acks_before) * 1000 / 2000);
+    $display("FIGURE measure_start_ns %0d", longint'(start_ns));
+    $display("FIGURE measure_end_ns %0d", longint'($realtime));
+    note($sformatf("%0d grants were made with the window at or over its limit", model.overrun_grants));
+
+    quiesce();
+    note($sformatf("auditing %0d destinations", audit.size()));
+    final_checks(audit);
+  endtask
+
+  // Latency bounds
+
+  task automatic measure_grant_latency(input int dest, input longint at, inout longint worst);
+    logic [31:0] local_stamp;
+    logic [31:0] time_stamp;
+    longint      latency;
+    wait_until_cycle(at + 12);
+    reg_read(node_of(dest), SLICE_STAMP_LOCAL, local_stamp);
+    reg_read(node_of(dest), SLICE_STAMP_TIME, time_stamp);
+    if (local_stamp != (32'h100 | (dest & 255)))
+      bench_fail($sformatf("STAMP_LOCAL 0x%03x after the grant of destination 0x%03x", local_stamp, dest));
+    latency = longint'(time_stamp) - at;
+    note($sformatf("grant of 0x%03x in cycle %0d, window update in cycle %0d: %0d cycles", dest, at, time_stamp, latency));
+    if (latency < 1 || latency > 9)
+      bench_fail($sformatf("grant to window update took %0d cycles, bound 9", latency));
+    if (latency > worst) worst = latency;
+  endtask
+
+  task automatic measure_mark_latency(input int dest, input longint number, input string state, input bit reschedule,
+                                      inout longint worst);
+    logic [31:0] dest_stamp;
+    logic [31:0] time_stamp;
+    longint      latency;
+    wait_until_cycle(number + 24);
+    reg_read(NODE_SCHEDULER, SCHED_STAMP_DEST, dest_stamp);
+    reg_read(NODE_SCHEDULER, SCHED_STAMP_TIME, time_stamp);
+    if (!dest_stamp[12] || dest_stamp[9:0] != dest[9:0])
+      bench_fail($sformatf("STAMP_DEST 0x%04x after the mark for destination 0x%03x", dest_stamp, dest));
+    if (reschedule && !dest_stamp[10])
+      bench_fail($sformatf("the mark for a %s destination wrote an insert, expected a reschedule", state));
+    latency = longint'(time_stamp) - number;
+    note($sformatf("mark for %s destination 0x%03x in cycle %0d, %s written in cycle %0d: %0d cycles", state, dest, number,
+                   dest_stamp[10] ? "reschedule" : "insert", time_stamp, latency));
+    if (latency < 1 || latency > 15)
+      bench_fail($sformatf("mark to updated calendar entry took %0d cycles for a %s destination, bound 15", latency, state));
+    if (latency > worst) worst = latency;
+  endtask
+
+  task automatic test_latency();
+    longint worst_mark;
+    longint worst_grant;
+    longint granted;
+    longint number;
+    longint last;
+    int     id;
+    int     dest;
+    worst_mark  = -1000;
+    worst_grant = -1000;
+
+    power_on(10.0);
+    configure_slice(0, 0, PERIOD_SHIFT_RESET, DELAY_TARGET_RESET);
+    configure_slice(3, 0, PERIOD_SHIFT_RESET, DELAY_TARGET_RESET);
+    model.record_latency_max = 16;
+    model.notice_latency_max = 16;
+    start_grants();
+
+    for (int i = 0; i < 2; i++) begin
+      dest = dest_of(i * 3, 5 + i);
+      enable_dest(dest, 64, 256);
+      wait_grant(dest, -FAR, 3000, granted);
+      measure_grant_latency(dest, granted, worst_grant);
+
+      // waiting: the grant's insert is in the calendar and its window closed
+      wait_until_cycle(granted + 40);
+      send_mark(dest, 100, 1, number);
+      measure_mark_latency(dest, number, "waiting", 1, worst_mark);
+
+      // eligible: the entry has drained and the closed window holds it
+      wait_until_cycle(model.cycle_of_slot(floor_div(model.departure_high[dest], 16) + 2) + 60);
+      send_mark(dest, 100, 1, number);
+      measure_mark_latency(dest, number, "eligible", 1, worst_mark);
+
+      // out: an acknowledgment opens the window, and a mark follows the grant
+      for (int delay = 0; delay < 2; delay++) begin
+        wait_until_cycle(model.cycle_of_slot(floor_div(model.departure_high[dest], 16) + 2) + 60);
+        last = last_grant_cycle[dest];
+        react_item.dest       = dest;
+        react_item.tx_ts      = int'($urandom & 'hffffff);
+        react_item.rx_ts      = (react_item.tx_ts + 100) & 'hffffff;
+        react_item.ce         = 1;
+        react_item.tracked    = 1;
+        react_item.id         = mark_next_id++;
+        react_item.reserved   = 5'($urandom);
+        mark_done_of[react_item.id & 1023] = 0;
+        id          = react_item.id;
+        react_delay = delay * 2;
+        react_dest  = dest;
+        send_ack(dest, FLIT_BYTES, number);
+        wait_grant(dest, last, 3000, granted);
+        wait_mark(id, number);
+        if (number > granted + 4)
+          bench_fail("the mark meant for an out destination came too late");
+        measure_mark_latency(dest, number, "out", 0, worst_mark);
+        measure_grant_latency(dest, granted, worst_grant);
+      end
+      wait_cycles(40);
+      audit_dest(dest);
+    end
+
+    $display("FIGURE mark_latency_cycles %0d", worst_mark);
+    $display("FIGURE grant_latency_cycles %0d", worst_grant);
+    if (worst_mark > 15) bench_fail($sformatf("worst mark latency %0d cycles over the bound of 15", worst_mark));
+    if (worst_grant > 9) bench_fail($sformatf("worst grant latency %0d cycles over the bound of 9", worst_grant));
+    check_statuses();
+  endtask
+
+  // Core reset alone
+
+  task automatic core_reset_across_accesses();
+    ring_result_t result;
+    int           node;
+    int           address;
+    int           value;
+    int           expected;
+    int           outcomes[3];
+    real          delay;
+    outcomes = '{0, 0, 0};
+    for (int trial = 0; trial < 20; trial++) begin
+      node     = (trial % 2) ? NODE_SCHEDULER : 2;
+      address  = (trial % 2) ? SCHED_SLOT_CYCLES : SLICE_AI_STEP;
+      value    = (trial % 2) ? 5 : 99;
+      expected = (trial % 2) ? SLOT_CYCLES_RESET : AI_STEP_RESET;
+      delay    = 1.6 * trial;
+      fork
+        ring_access(node, 1, address, value, result);
+        begin
+          wait (ring.queue.size() == 0);
+          @(posedge ring_clk);
+          #(delay);
+          core_reset_assert();
+          wait_cycles(10 + 7 * (trial % 3));
+          core_reset_release();
+        end
+      join
+      if (result.timed_out) outcomes[2]++;
+      else if (result.error) outcomes[1]++;
+      else outcomes[0]++;
+      wait_ready();
+      reg_check(node, address, expected, "register written across a core reset");
+    end
+    note($sformatf("core reset across a write: %0d completed before the reset, %0d answered with an error, %0d lost",
+                   outcomes[0], outcomes[1], outcomes[2]));
+    if (outcomes[1] == 0) bench_fail("no write was cut off by a core reset");
+  endtask
+
+  task automatic test_core_reset();
+    int           dests[$];
+    int           rates[$];
+    int           limits[$];
+    int           old_dests[$];
+    int           id;
+    ring_result_t result;
+
+    power_on(2.5);
+
+    // configuration that the reset must clear
+    configure_slice(1, 7, 5, 300);
+    reg_write(3, SLICE_DEST_RATE, 77);
+    rate_shadow[2] = 77;
+    set_init_credit(3, 9);
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 8; k++) begin
+        dests.push_back(dest_of(s, k));
+        rates.push_back((k % 3 == 0) ? 300 : 4095);
+        limits.push_back(65536);
+      end
+    enable_list(dests, rates, limits);
+    use_generator(dests);
+    start_grants();
+    traffic_on(16, 48);
+    wait_cycles(1500);
+    old_dests = '{dest_of(0, 0), dest_of(1, 3), dest_of(2, 6), dest_of(3, 1)};
+
+    // reset in mid-traffic, with the receive layer and the packer still busy
+    note("core reset asserted in mid-traffic");
+    core_reset_assert();
+    mark_busy = 0;
+    mark_queue.delete();
+    ack_busy = 0;
+    ack_queue.delete();
+    push_mark(dest_of(1, 40), 300, 1, 0, 0, id);
+    push_ack(dest_of(2, 41), 1000, 0, 0, id);
+    loop_jobs = 2;
+    fork
+      begin
+        ring_result_t answer;
+        ring_access(NODE_SCHEDULER, 0, SCHED_ID, 0, answer);
+        if (!answer.error) bench_fail("a read of the scheduler while the core is in reset was answered without an error");
+        loop_jobs--;
+      end
+      begin
+        ring_result_t answer;
+        ring_access(1, 0, SLICE_ID, 0, answer);
+        if (!answer.error) bench_fail("a read of slice 0 while the core is in reset was answered without an error");
+        loop_jobs--;
+      end
+    join_none
+    for (int i = 0; i < 10; i++) begin
+      for (int v = 0; v < VCS; v++) forced_pulses[v] = 1;
+      wait_cycles(3);
+    end
+    wait_cycles(10);
+    core_reset_release();
+    wait (loop_jobs == 0);
+
+    // accesses from the first cycle after the reset, through the sweep
+    wait_until_cycle(0);
+    access_count = 0;
+    loop_jobs = 4;
+    fork
+      begin
+        ring_result_t answer;
+        wait_until_cycle(SWEEP_CYCLES);
+        ring_access(4, 0, SLICE_ID, 0, answer);
+        if (answer.error) bench_fail("an access issued in the first cycle after the sweep got an error response");
+        else if (answer.data != ID_SLICE + 3) bench_fail("slice 3 ID wrong after the sweep");
+        loop_jobs--;
+      end
+    join_none
+    for (int n = 0; n < 3; n++) begin
+      automatic int node = (n == 0) ? NODE_TOP : ((n == 1) ? 2 : NODE_SCHEDULER);
+      fork
+        begin
+          ring_result_t answer;
+          while (cycle < 2 * SWEEP_CYCLES + 40) begin
+            ring_access(node, 0, 0, 0, answer);
+            access_count++;
+            if (answer.answered < SWEEP_CYCLES && !answer.error)
+              bench_fail($sformatf("node %0d answered a read in cycle %0d, inside the SRAM sweep, without an error",
+                                   node, answer.answered));
+            if (answer.sent >= SWEEP_CYCLES && answer.error)
+              bench_fail($sformatf("node %0d answered a read issued in cycle %0d, after the sweep, with an error",
+                                   node, answer.sent));
+          end
+          loop_jobs--;
+        end
+      join_none
+    end
+    wait (loop_jobs == 0);
+    note($sformatf("%0d accesses across the sweep; mark_ready rose in cycle %0d", access_count, first_ready_cycle));
+    if (first_mark_number != SWEEP_CYCLES + 1)
+      bench_fail($sformatf("first mark after the reset registered in cycle %0d, expected %0d", first_mark_number, SWEEP_CYCLES + 1));
+    if (first_ack_number != SWEEP_CYCLES + 1)
+      bench_fail($sformatf("first acknowledgment after the reset registered in cycle %0d, expected %0d", first_ack_number, SWEEP_CYCLES + 1));
+
+    // the first acknowledgment found no bytes in flight
+    model.slice_clamped[2] = 1;
+    check_reset_values();
+    foreach (old_dests[i]) audit_dest(old_dests[i]);
+    wait_cycles(200);
+
+    // restart; VC 7 stays idle so its counter shows the initial credit
+    dests.delete();
+    rates.delete();
+    limits.delete();
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 6; k++)
+        if ((dest_of(s, k) & 7) != 7) begin
+          dests.push_back(dest_of(s, k));
+          rates.push_back((k % 2) ? 500 : 4095);
+          limits.push_back(65536);
+        end
+    enable_list(dests, rates, limits);
+    use_generator(dests);
+    start_grants();
+    reg_check(NODE_SCHEDULER, SCHED_CREDIT + 7, INIT_CREDIT_RESET, "CREDIT[7] after a reset with credit pulses in reset");
+    traffic_on(16, 48);
+    wait_cycles(1000);
+    quiesce();
+    final_checks(dests);
+
+    core_reset_across_accesses();
+    check_statuses();
+  endtask
+
+  // Ring reset alone
+
+  task automatic test_ring_reset();
+    int           dests[$];
+    int           rates[$];
+    int           limits[$];
+    ring_result_t first;
+    ring_result_t result;
+    logic [31:0]  value;
+    logic [31:0]  again;
+    int           old_limit;
+    int           outcomes[2];
+
+    power_on(10.0);
+    configure_slice(2, 21, 11, 1023);
+    set_init_credit(6, 40);
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 4; k++) begin
+        dests.push_back(dest_of(s, k));
+        rates.push_back((k == 3) ? 256 : 4095);
+        limits.push_back(65536);
+      end
+    enable_list(dests, rates, limits);
+    use_generator(dests);
+    start_grants();
+    traffic_on(16, 48);
+    wait_cycles(600);
+
+    // accesses in flight on every node
+    background_on      = 1;
+    background_dropped = 0;
+    background_served  = 0;
+    loop_jobs          = 6;
+    for (int n = 0; n < 6; n++) begin
+      automatic int node = n;
+      fork
+        begin
+          ring_result_t answer;
+          logic [31:0]  identity;
+          identity = (node == 0) ? ID_TOP : ((node == NODE_SCHEDULER) ? ID_SCHED : ID_SLICE + node - 1);
+          while (background_on) begin
+            ring_access(node, 0, 0, 0, answer);
+            if (answer.dropped) background_dropped++;
+            else begin
+              background_served++;
+              if (answer.error || answer.data != identity)
+                bench_fail($sformatf("node %0d ID read returned 0x%08x error %0d", node, answer.data, answer.error));
+            end
+          end
+          loop_jobs--;
+        end
+      join_none
+    end
+    wait_cycles(300);
+    background_on = 0;
+
+    // the first frame after the reset goes out in the first ring cycle after it ends
+    note("ring reset asserted in mid-traffic");
+    fork
+      ring_reset_pulse(4);
+      begin
+        wait (ring_rst_n == 0);
+        ring_access(NODE_SCHEDULER, 0, SCHED_ID, 0, first);
+      end
+    join
+    wait (loop_jobs == 0);
+    if (first.error || first.dropped || first.data != ID_SCHED)
+      bench_fail("the access in the first ring cycle after the ring reset was not served");
+    note($sformatf("ring reset: %0d background accesses cut off, %0d served", background_dropped, background_served));
+    if (background_dropped == 0) bench_fail("the ring reset cut off no access in flight");
+
+    // core state and configuration stay
+    reg_check(3, SLICE_AI_STEP, 21, "AI_STEP after a ring reset");
+    reg_check(NODE_SCHEDULER, SCHED_INIT_CREDIT + 6, 40, "INIT_CREDIT[6] after a ring reset");
+    reg_check(NODE_SCHEDULER, SCHED_START, 1, "START after a ring reset");
+
+    // ring reset between request and acknowledge of a write
+    outcomes = '{0, 0};
+    for (int trial = 0; trial < 10; trial++) begin
+      old_limit = limit_shadow[3];
+      fork
+        ring_access(4, 1, SLICE_DEST_LIMIT, 5000 + trial, result);
+        begin
+          wait (ring.queue.size() == 0);
+          #(ring_period * (2.0 + 1.1 * trial));
+          ring_reset_pulse(3);
+        end
+      join
+      if (result.dropped) outcomes[1]++;
+      else outcomes[0]++;
+      reg_read(4, SLICE_DEST_LIMIT, value);
+      if (value != old_limit && value != 5000 + trial)
+        bench_fail($sformatf("DEST_LIMIT reads %0d after a cut-off write of %0d over %0d", value, 5000 + trial, old_limit));
+      wait_cycles(200);
+      reg_read(4, SLICE_DEST_LIMIT, again);
+      if (again != value) bench_fail("a write cut off by a ring reset was performed later");
+      limit_shadow[3] = value;
+    end
+    note($sformatf("ring reset across a write: %0d completed, %0d cut off", outcomes[0], outcomes[1]));
+    if (outcomes[1] == 0) bench_fail("no write was cut off by a ring reset");
+
+    quiesce();
+    final_checks(dests);
+  endtask
+
+  // All traffic into one slice
+
+  task automatic test_one_slice();
+    int     dests[$];
+    int     rates[$];
+    int     limits[$];
+    int     audit[$];
+    longint grants_before;
+    longint marks_before;
+    longint acks_before;
+    longint grants;
+    longint marks;
+    longint acks;
+    longint offered_marks;
+    longint offered_acks;
+
+    power_on(2.5);
+    configure_slice(0, 16, 11, 1023);
+    model.record_latency_max = 96;
+    model.notice_latency_max = 96;
+    for (int k = 0; k < 64; k++) begin
+      dests.push_back(dest_of(0, k));
+      rates.push_back(4095);
+      limits.push_back(65536);
+      if (k % 4 == 0) audit.push_back(dest_of(0, k));
+    end
+    enable_list(dests, rates, limits);
+    use_generator(dests);
+    start_grants();
+    traffic_on(16, 48);
+    wait_cycles(600);
+    grants_before = grant_total;
+    marks_before  = mark_total;
+    acks_before   = ack_total;
+    offered_marks = mark_offered;
+    offered_acks  = ack_offered;
+    wait_cycles(2000);
+    note($sformatf("a mark was offered in %0d cycles and an acknowledgment in %0d cycles of the 2000",
+                   mark_offered - offered_marks, ack_offered - offered_acks));
+    grants = (grant_total - grants_before) * 1000 / 2000;
+    marks  = (mark_total - marks_before) * 1000 / 2000;
+    acks   = (ack_total - acks_before) * 1000 / 2000;
+    note($sformatf("one slice: %0d grants, %0d marks and %0d acknowledgments per 1000 cycles", grants, marks, acks));
+    if (grants < 450) bench_fail("grant notices starve behind records in one slice");
+    if (marks < 450) bench_fail("records starve behind grant notices in one slice");
+    if (acks < 450) bench_fail("acknowledgments starve behind grants in one slice");
+    quiesce();
+    final_checks(audit);
+  endtask
+
+  // Same-cycle meetings
+
+  typedef struct {
+    longint offset;
+    bit     clamped;
+  } collision_t;
+
+  task automatic test_collisions();
+    int         dest;
+    int         dests[$];
+    int         rates[$];
+    int         limits[$];
+    int         audit[$];
+    longint     granted;
+    longint     previous;
+    longint     period;
+    longint     predicted;
+    longint     number;
+    int         id;
+    logic [31:0] status;
+    collision_t results[$];
+    bit         seen_clamp;
+    bit         seen_clean;
+
+    power_on(2.5);
+    configure_slice(0, 16, 4, 1023);
+    configure_slice(1, 0, 11, 1023);
+    configure_slice(2, 0, 11, 1023);
+    configure_slice(3, 16, 4, 1023);
+    for (int v = 0; v < VCS; v++) set_init_credit(v, 3);
+    start_grants();
+    packer_latency_min = 1;
+    packer_latency_max = 6;
+
+    // grant and acknowledgment of one destination in one cycle
+    dest = dest_of(1, 0);
+    audit.push_back(dest);
+    enable_dest(dest, 64, 65536);
+    wait_grant_count(dest, 1, 3000);
+    previous = last_grant_cycle[dest];
+    push_ack(dest, FLIT_BYTES, previous + 40, 1, id);
+    wait_grant(dest, previous, 3000, granted);
+    push_ack(dest, FLIT_BYTES, granted + 40, 1, id);
+    wait_ack(id, number);
+    period = granted - previous;
+    seen_clamp = 0;
+    seen_clean = 0;
+    for (int step = 0; step < 15; step++) begin
+      previous  = granted;
+      predicted = granted + period;
+      push_ack(dest, FLIT_BYTES, predicted - (10 - step) - 1, 0, id);
+      wait_grant(dest, previous, 3000, granted);
+      wait_ack(id, number);
+      wait_until_cycle(granted + 20);
+      reg_read(2, SLICE_STATUS, status);
+      if (status[0]) begin
+        reg_write(2, SLICE_STATUS, 1);
+        model.set_inflight(dest, FLIT_BYTES, cycle);
+        send_ack(dest, FLIT_BYTES, number);
+        seen_clamp = 1;
+      end else begin
+        model.set_inflight(dest, 0, cycle);
+        seen_clean = 1;
+      end
+      results.push_back('{offset: granted - ack_number_of[id & 1023], clamped: status[0]});
+      period = granted - previous;
+    end
+    foreach (results[i])
+      foreach (results[j])
+        if (results[i].offset < results[j].offset && results[i].clamped && !results[j].clamped)
+          bench_fail($sformatf("an acknowledgment %0d cycles before the grant was clamped but one %0d cycles before was not",
+                               results[i].offset, results[j].offset));
+    if (!seen_clamp || !seen_clean) bench_fail("the acknowledgment sweep did not straddle the grant");
+    foreach (results[i])
+      note($sformatf("acknowledgment %0d cycles before the grant: %s", results[i].offset,
+                     results[i].clamped ? "applied first (clamped)" : "applied after the grant"));
+
+    // reschedule meeting the drain and the pick
+    ack_auto         = 1;
+    ack_age          = 40;
+    ack_generator_on = 1;
+    for (int n = 0; n < 4; n++) begin
+      dest = dest_of(2, n);
+      audit.push_back(dest);
+      enable_dest(dest, 256, 65536);
+      wait_grant_count(dest, 2, 3000);
+      granted  = last_grant_cycle[dest];
+      previous = granted - 32;
+      for (int step = 0; step < 5; step++) begin
+        period    = granted - previous;
+        predicted = granted + period;
+        push_mark(dest, 100, 1, predicted - (2 + 4 * step + n) - 1, 1, id);
+        wait_mark(id, number);
+        wait_grant(dest, granted, 3000, previous);
+        wait_grant(dest, previous, 3000, granted);
+      end
+    end
+
+    // two entries of one destination in one slot: at rate 200 the departure
+    // after grant j has fraction 7 * (j + 1) mod 16, and the first marked
+    // record grows the gap by 10, so it keeps the slot when that is 5 or less
+    for (int n = 0; n < 2; n++) begin
+      dest = dest_of(1 + n, 5);
+      audit.push_back(dest);
+      enable_dest(dest, 200, 65536);
+      wait_grant_count(dest, 1, 3000);
+      while ((7 * grant_count[dest]) % 16 > 5) wait_grant_count(dest, grant_count[dest] + 1, 3000);
+      granted = last_grant_cycle[dest];
+      note($sformatf("record for 0x%03x after its grant %0d, departure fraction %0d/16", dest, grant_count[dest] - 1,
+                     (7 * grant_count[dest]) % 16));
+      push_mark(dest, 100, 1, granted + 16, 1, id);
+      wait_mark(id, number);
+      wait_grant_count(dest, grant_count[dest] + 3, 3000);
+    end
+
+    // line-rate destinations: inserts on the drained slot, credit returns meeting grants
+    for (int s = 0; s < SLICES; s += 3)
+      for (int k = 0; k < 8; k++) begin
+        dests.push_back(dest_of(s, 10 + k));
+        rates.push_back(4095);
+        limits.push_back(65536);
+      end
+    enable_list(dests, rates, limits);
+    use_generator(dests);
+    generator_slice_mask  = 4'b1001;
+    generator_ce_permille = 250;
+    model.record_latency_max = 64;
+    model.notice_latency_max = 64;
+    mark_generator_on = 1;
+    wait_cycles(2000);
+
+    quiesce();
+    foreach (dests[i]) if (i % 4 == 0) audit.push_back(dests[i]);
+    final_checks(audit);
+  endtask
+
+  // Windows
+
+  task automatic count_grants(input int dest, input longint expected, input string what);
+    if (grant_count[dest] != expected)
+      bench_fail($sformatf("%s: destination 0x%03x has %0d grants, expected %0d", what, dest, grant_count[dest], expected));
+  endtask
+
+  task automatic test_window();
+    int     first;
+    int     second;
+    int     third;
+    longint number;
+    longint granted;
+    longint closed;
+    longint previous;
+    int     audit[$];
+
+    power_on(2.5);
+    set_slot_cycles(1);
+    calibrate_time(1);
+    for (int s = 0; s < SLICES; s++) begin
+      automatic int slice = s;
+      config_jobs++;
+      fork
+        begin
+          configure_slice(slice, 16, 11, 1023);
+          config_jobs--;
+        end
+      join_none
+    end
+    wait (config_jobs == 0);
+    start_grants();
+
+    // overrun by less than one flit, then exactly closed
+    first  = dest_of(1, 2);
+    second = dest_of(2, 3);
+    audit  = '{first, second};
+    enable_dest(first, 4095, 868);
+    enable_dest(second, 4095, 768);
+    wait_cycles(300);
+    count_grants(first, 4, "limit 868");
+    count_grants(second, 3, "limit 768");
+    audit_dest(first);
+    send_ack(first, 100, number);
+    wait_cycles(200);
+    count_grants(first, 4, "924 bytes in flight against 868");
+    send_ack(first, 100, number);
+    wait_cycles(200);
+    count_grants(first, 5, "824 bytes in flight against 868");
+    audit_dest(first);
+
+    // acknowledgment clamp and the status bit
+    send_ack(first, 2000, number);
+    wait_cycles(300);
+    count_grants(first, 9, "after the clamp");
+    reg_check(2, SLICE_STATUS, 1, "slice 1 STATUS after the clamp");
+    reg_write(2, SLICE_STATUS, 0);
+    reg_check(2, SLICE_STATUS, 1, "slice 1 STATUS after writing 0");
+    reg_write(2, SLICE_STATUS, 1);
+    reg_check(2, SLICE_STATUS, 0, "slice 1 STATUS after writing 1");
+    model.slice_clamped[1] = 0;
+    send_ack(second, 0, number);
+    wait_cycles(50);
+    reg_check(3, SLICE_STATUS, 0, "slice 2 STATUS after a zero-byte acknowledgment");
+    send_ack(second, (1 << 20) - 1, number);
+    wait_cycles(300);
+    count_grants(second, 6, "after the clamp");
+    reg_check(3, SLICE_STATUS, 1, "slice 2 STATUS after the clamp");
+    reg_write(3, SLICE_STATUS, 1);
+    model.slice_clamped[2] = 0;
+    check_statuses();
+
+    // enable of an enabled destination changes only its limit
+    enable_dest(first, 4095, 2048);
+    wait_cycles(300);
+    count_grants(first, 13, "limit raised to 2048");
+    audit_dest(first);
+
+    // long closed window: departure far in the past
+    third = dest_of(0, 4);
+    audit.push_back(third);
+    liveness_base = 80;
+    enable_dest(third, 128, 512);
+    wait_grant_count(third, 2, 3000);
+    closed = last_grant_cycle[third];
+    for (int round = 0; round < 2; round++) begin
+      int stale;
+      stale = (round == 0) ? 3000 : 5000;
+      wait_until_cycle(closed + stale);
+      note($sformatf("window of 0x%03x closed for %0d slots, reopening", third, stale));
+      send_ack(third, 512, number);
+      wait_grant(third, closed, 400, granted);
+      previous = granted;
+      wait_grant(third, granted, 600, closed);
+      note($sformatf("grants %0d cycles after the acknowledgment, then %0d cycles apart", previous - number, closed - previous));
+    end
+    liveness_base = 300;
+    audit_dest(third);
+    final_checks(audit);
+  endtask
+
+  // Credits
+
+  task automatic test_credits();
+    int     initial_credit[VCS];
+    int     dests[$];
+    int     rates[$];
+    int     limits[$];
+    int     audit[$];
+    int     waited;
+    initial_credit = '{1, 4, 2, 5, 3, 250, 255, 7};
+
+    power_on(2.5);
+    for (int v = 0; v < VCS; v++) set_init_credit(v, initial_credit[v]);
+    for (int v = 0; v < VCS; v++) begin
+      reg_check(NODE_SCHEDULER, SCHED_INIT_CREDIT + v, initial_credit[v], $sformatf("INIT_CREDIT[%0d]", v));
+      reg_check(NODE_SCHEDULER, SCHED_CREDIT + v, 0, $sformatf("CREDIT[%0d] before START", v));
+    end
+    reg_check(NODE_SCHEDULER, SCHED_START, 0, "START before the start");
+
+    // returns before the start are ignored
+    for (int v = 0; v < VCS; v++) forced_pulses[v] = 5;
+    wait_cycles(20);
+
+    // four line-rate destinations on VC 0, nothing else
+    for (int s = 0; s < SLICES; s++) begin
+      dests.push_back(dest_of(s, index_on_channel(0, s)));
+      rates.push_back(4095);
+      limits.push_back(65536);
+    end
+    enable_list(dests, rates, limits);
+    wait_cycles(200);
+    packer_latency_min = 60;
+    packer_latency_max = 60;
+    recovery_channel   = 0;
+    start_grants();
+    for (int v = 1; v < VCS; v++)
+      reg_check(NODE_SCHEDULER, SCHED_CREDIT + v, initial_credit[v], $sformatf("CREDIT[%0d] after START", v));
+
+    // VC 0 runs dry after every grant; each return gives a grant two cycles after it reaches the counter
+    waited = 0;
+    while (recovery_checked < 12 && waited < 3000) begin
+      @(core_tick);
+      waited++;
+    end
+    if (recovery_checked < 12) bench_fail($sformatf("only %0d credit recoveries seen", recovery_checked));
+    note($sformatf("%0d grants on VC 0 each in the third cycle after their credit pulse", recovery_checked));
+    recovery_channel = -1;
+
+    // counters stop at 255
+    forced_pulses[5] = 10;
+    forced_pulses[6] = 3;
+    wait_cycles(30);
+    reg_check(NODE_SCHEDULER, SCHED_CREDIT + 5, 255, "CREDIT[5] after returns past 255");
+    reg_check(NODE_SCHEDULER, SCHED_CREDIT + 6, 255, "CREDIT[6] after returns past 255");
+
+    // INIT_CREDIT after the start and a START write of 0 change nothing
+    reg_write(NODE_SCHEDULER, SCHED_INIT_CREDIT + 7, 99);
+    reg_check(NODE_SCHEDULER, SCHED_INIT_CREDIT + 7, 99, "INIT_CREDIT[7] after the start");
+    reg_check(NODE_SCHEDULER, SCHED_CREDIT + 7, initial_credit[7], "CREDIT[7] after INIT_CREDIT was written");
+    reg_write(NODE_SCHEDULER, SCHED_START, 0);
+    reg_check(NODE_SCHEDULER, SCHED_START, 1, "START after writing 0");
+
+    // traffic on every channel with few credits
+    for (int v = 1; v < VCS; v++)
+      for (int n = 0; n < 2; n++) begin
+        dests.push_back(dest_of((v + n) % SLICES, index_on_channel(v, n + 1)));
+        rates.push_back(n ? 700 : 4095);
+        limits.push_back(65536);
+      end
+    enable_list(dests, rates, limits);
+    use_generator(dests);
+    traffic_on(1, 40);
+    wait_cycles(1500);
+    quiesce();
+    foreach (dests[i]) if (i % 2 == 0) audit.push_back(dests[i]);
+    final_checks(audit);
+  endtask
+
+  // Ring configuration and error responses
+
+  task automatic ring_pair(input int node, input bit write1, input int address1, input logic [31:0] data1,
+                           input bit write2, input int address2, input logic [31:0] data2,
+                           output ring_result_t first, output ring_result_t second);
+    fork
+      ring_access(node, write1, address1, data1, first);
+      begin
+        #0.001;
+        ring_access(node, write2, address2, data2, second);
+      end
+    join
+  endtask
+
+  task automatic check_busy(input int node, input bit write1, input int address1, input logic [31:0] data1,
+                            input bit write2, input int address2, input logic [31:0] data2);
+    ring_result_t first;
+    ring_result_t second;
+    ring_pair(node, write1, address1, data1, write2, address2, data2, first, second);
+    if (first.error || first.dropped) bench_fail($sformatf("first of two back-to-back accesses to node %0d failed", node));
+    if (!second.error) bench_fail($sformatf("second of two back-to-back accesses to node %0d was not refused as busy", node));
+  endtask
+
+  task automatic test_ring();
+    logic [31:0]  value;
+    ring_result_t result;
+    int           dest;
+    int           other;
+    int           second;
+    int           refused;
+    longint       number;
+    ring_result_t status;
+    logic [47:0]  frames[$];
+    int           waited;
+
+    power_on(2.5);
+    check_reset_values();
+
+    // read and write back every writable register
+    for (int s = 0; s < SLICES; s++) begin
+      automatic int slice = s;
+      config_jobs++;
+      fork
+        begin
+          int node;
+          int rw_values[3];
+          node = slice + 1;
+          rw_values = '{0, 255, 90 + slice};
+          foreach (rw_values[i]) begin
+            reg_write(node, SLICE_AI_STEP, rw_values[i]);
+            reg_check(node, SLICE_AI_STEP, rw_values[i], "AI_STEP");
+          end
+          rw_values = '{0, 11, 7};
+          foreach (rw_values[i]) begin
+            reg_write(node, SLICE_PERIOD_SHIFT, rw_values[i]);
+            reg_check(node, SLICE_PERIOD_SHIFT, rw_values[i], "PERIOD_SHIFT");
+          end
+          rw_values = '{0, 1023, 341};
+          foreach (rw_values[i]) begin
+            reg_write(node, SLICE_DELAY_TARGET, rw_values[i]);
+            reg_check(node, SLICE_DELAY_TARGET, rw_values[i], "DELAY_TARGET");
+          end
+          rw_values = '{0, 4095, 2748};
+          foreach (rw_values[i]) begin
+            reg_write(node, SLICE_DEST_RATE, rw_values[i]);
+            reg_check(node, SLICE_DEST_RATE, rw_values[i], "DEST_RATE");
+          end
+          rw_values = '{0, 'hfffff, 'h12345};
+          foreach (rw_values[i]) begin
+            reg_write(node, SLICE_DEST_LIMIT, rw_values[i]);
+            reg_check(node, SLICE_DEST_LIMIT, rw_values[i], "DEST_LIMIT");
+          end
+          rate_shadow[slice]  = 2748;
+          limit_shadow[slice] = 'h12345;
+          configure_slice(slice, AI_STEP_RESET, PERIOD_SHIFT_RESET, DELAY_TARGET_RESET);
+          config_jobs--;
+        end
+      join_none
+    end
+    wait (config_jobs == 0);
+    for (int v = 0; v < VCS; v++) begin
+      reg_write(NODE_SCHEDULER, SCHED_INIT_CREDIT + v, 255);
+      reg_check(NODE_SCHEDULER, SCHED_INIT_CREDIT + v, 255, "INIT_CREDIT");
+      reg_write(NODE_SCHEDULER, SCHED_INIT_CREDIT + v, 17 * v);
+      reg_check(NODE_SCHEDULER, SCHED_INIT_CREDIT + v, 17 * v, "INIT_CREDIT");
+      init_shadow[v] = 17 * v;
+    end
+    set_slot_cycles(1);
+    reg_check(NODE_SCHEDULER, SCHED_SLOT_CYCLES, 1, "SLOT_CYCLES");
+    set_slot_cycles(8);
+    reg_check(NODE_SCHEDULER, SCHED_SLOT_CYCLES, 8, "SLOT_CYCLES");
+    set_slot_cycles(2);
+    calibrate_time(1);
+
+    // addresses that are no register
+    reg_expect_error(NODE_TOP, 0, 'h003, 0, "read of top address 0x003");
+    reg_expect_error(NODE_TOP, 1, 'h3ff, 1, "write of top address 0x3ff");
+    for (int s = 0; s < SLICES; s++) begin
+      reg_expect_error(s + 1, 0, 'h00e, 0, "read of slice address 0x00e");
+      reg_expect_error(s + 1, 1, 'h0ff, 1, "write of slice address 0x0ff");
+    end
+    reg_expect_error(NODE_SCHEDULER, 0, 'h007, 0, "read of scheduler address 0x007");
+    reg_expect_error(NODE_SCHEDULER, 1, 'h007, 3, "write of scheduler address 0x007");
+    reg_expect_error(NODE_SCHEDULER, 0, 'h018, 0, "read of scheduler address 0x018");
+    reg_expect_error(NODE_SCHEDULER, 0, 'h3ff, 0, "read of scheduler address 0x3ff");
+
+    // writes of read-only registers
+    reg_expect_error(NODE_TOP, 1, TOP_ID, 0, "write of top ID");
+    reg_expect_error(NODE_TOP, 1, TOP_DROP_COUNT, 5, "write of DROP_COUNT");
+    reg_check(NODE_TOP, TOP_ID, ID_TOP, "top ID after a write");
+    reg_check(NODE_TOP, TOP_DROP_COUNT, 0, "DROP_COUNT after a write");
+    reg_expect_error(1, 1, SLICE_ID, 0, "write of slice ID");
+    reg_expect_error(2, 1, SLICE_STAMP_LOCAL, 'h1ff, "write of STAMP_LOCAL");
+    reg_expect_error(3, 1, SLICE_STAMP_TIME, 77, "write of slice STAMP_TIME");
+    reg_expect_error(4, 1, SLICE_PROBE_LOW, 1, "write of PROBE_LOW");
+    reg_expect_error(4, 1, SLICE_PROBE_HIGH, 1, "write of PROBE_HIGH");
+    reg_expect_error(4, 1, SLICE_PROBE_FLAGS, 1, "write of PROBE_FLAGS");
+    reg_check(1, SLICE_ID, ID_SLICE, "slice 0 ID after a write");
+    reg_check(2, SLICE_STAMP_LOCAL, 0, "STAMP_LOCAL after a write");
+    reg_check(3, SLICE_STAMP_TIME, 0, "STAMP_TIME after a write");
+    reg_check(4, SLICE_PROBE_LOW, 0, "PROBE_LOW after a write");
+    reg_expect_error(NODE_SCHEDULER, 1, SCHED_ID, 0, "write of scheduler ID");
+    reg_expect_error(NODE_SCHEDULER, 1, SCHED_STAMP_DEST, 1, "write of STAMP_DEST");
+    reg_expect_error(NODE_SCHEDULER, 1, SCHED_STAMP_TIME, 1, "write of scheduler STAMP_TIME");
+    reg_expect_error(NODE_SCHEDULER, 1, SCHED_TIME_NOW, 1, "write of TIME_NOW");
+    reg_expect_error(NODE_SCHEDULER, 1, SCHED_CREDIT, 9, "write of CREDIT[0]");
+    reg_expect_error(NODE_SCHEDULER, 1, SCHED_CREDIT + 7, 9, "write of CREDIT[7]");
+    reg_check(NODE_SCHEDULER, SCHED_CREDIT, 0, "CREDIT[0] after a write");
+    reg_check(NODE_SCHEDULER, SCHED_STAMP_DEST, 0, "STAMP_DEST after a write");
+
+    // rejected values leave the register as it was
+    reg_expect_error(1, 1, SLICE_PERIOD_SHIFT, 12, "PERIOD_SHIFT of 12");
+    reg_expect_error(1, 1, SLICE_PERIOD_SHIFT, 13, "PERIOD_SHIFT of 13");
+    reg_expect_error(1, 1, SLICE_PERIOD_SHIFT, 15, "PERIOD_SHIFT of 15");
+    reg_check(1, SLICE_PERIOD_SHIFT, PERIOD_SHIFT_RESET, "PERIOD_SHIFT after rejected writes");
+    reg_expect_error(NODE_SCHEDULER, 1, SCHED_SLOT_CYCLES, 0, "SLOT_CYCLES of 0");
+    reg_expect_error(NODE_SCHEDULER, 1, SCHED_SLOT_CYCLES, 9, "SLOT_CYCLES of 9");
+    reg_expect_error(NODE_SCHEDULER, 1, SCHED_SLOT_CYCLES, 15, "SLOT_CYCLES of 15");
+    reg_check(NODE_SCHEDULER, SCHED_SLOT_CYCLES, 2, "SLOT_CYCLES after rejected writes");
+
+    // DEST_CTRL commands other than enable and disable
+    dest = dest_of(1, 3);
+    reg_expect_error(2, 1, SLICE_DEST_CTRL, {22'd0, 2'd0, 8'(dest & 255)}, "DEST_CTRL command 0");
+    reg_expect_error(2, 1, SLICE_DEST_CTRL, {22'd0, 2'd3, 8'(dest & 255)}, "DEST_CTRL command 3");
+    audit_dest(dest);
+    if (DESTS_PER_SLICE < 256) begin
+      reg_expect_error(2, 1, SLICE_DEST_CTRL, {22'd0, 2'd1, 8'(DESTS_PER_SLICE)}, "DEST_CTRL for an out-of-range local ID");
+      reg_expect_error(2, 1, SLICE_DEST_CTRL, {22'd0, 2'd1, 8'd255}, "DEST_CTRL for local ID 255");
+    end
+
+    // commands and probes written right after an earlier one, on a fast ring
+    ring_period = 0.7;
+    wait_cycles(20);
+    reg_write(3, SLICE_DEST_RATE, 300);
+    reg_write(3, SLICE_DEST_LIMIT, 4096);
+    rate_shadow[2]  = 300;
+    limit_shadow[2] = 4096;
+    refused = 0;
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      other  = dest_of(2, 3 + 2 * attempt);
+      second = dest_of(2, 4 + 2 * attempt);
+      pending_enable[other]      = 1;
+      pending_enable_from[other] = cycle;
+      // an enable queued behind records of its own destination
+      if (attempt >= 2) begin
+        int id;
+        for (int i = 0; i < 12; i++) push_mark(dest_of(2, 3), 200 * i, i % 2, 0, 1, id);
+        wait_mark(id, number);
+        other = dest_of(2, 3);
+      end
+      reg_write(3, SLICE_DEST_CTRL, {22'd0, 2'd1, 8'(other & 255)});
+      if (attempt % 2) ring_access(3, 0, SLICE_DEST_CTRL, 0, status);
+      ring_access(3, 1, SLICE_DEST_CTRL, {22'd0, 2'd1, 8'(second & 255)}, result);
+      note($sformatf("DEST_CTRL %s, next command sent in cycle %0d and %s",
+                     (attempt % 2) ? $sformatf("pending bit %0d read back", status.data[0]) : "written",
+                     result.sent, result.error ? "refused" : "accepted"));
+      wait_cycles(80);
+      model.enable(other, pending_enable_from[other], cycle, 300, 4096);
+      pending_enable[other] = 0;
+      if (result.error) refused++;
+      else model.enable(second, pending_enable_from[other], cycle, 300, 4096);
+      reg_check(3, SLICE_DEST_CTRL, 0, "DEST_CTRL pending bit after 80 cycles");
+      audit_dest(second);
+    end
+    note($sformatf("%0d of 4 commands written right after another were refused", refused));
+    ring_period = 2.5;
+    wait_cycles(20);
+    reg_write(4, SLICE_PROBE_SELECT, 'h105);
+    ring_access(4, 1, SLICE_PROBE_SELECT, 'h006, result);
+    note(result.error ? "a probe written while the earlier one was pending was refused"
+                      : "the earlier probe had completed before the next write");
+    wait_cycles(80);
+    reg_read(4, SLICE_PROBE_SELECT, value);
+    if (value[9]) bench_fail("probe still pending after 80 cycles");
+
+    // back-to-back requests to one node
+    check_busy(NODE_TOP, 0, TOP_ID, 0, 0, TOP_STATUS, 0);
+    check_busy(2, 1, SLICE_DELAY_TARGET, 500, 1, SLICE_AI_STEP, 77);
+    reg_check(2, SLICE_DELAY_TARGET, 500, "DELAY_TARGET written before a busy refusal");
+    reg_check(2, SLICE_AI_STEP, AI_STEP_RESET, "AI_STEP whose write was refused as busy");
+    model.delay_target[1] = 500;
+    check_busy(NODE_SCHEDULER, 1, SCHED_INIT_CREDIT + 2, 44, 1, SCHED_INIT_CREDIT + 3, 55);
+    reg_check(NODE_SCHEDULER, SCHED_INIT_CREDIT + 2, 44, "INIT_CREDIT[2] written before a busy refusal");
+    reg_check(NODE_SCHEDULER, SCHED_INIT_CREDIT + 3, 51, "INIT_CREDIT[3] whose write was refused as busy");
+    init_shadow[2] = 44;
+
+    // frames for nodes 6 and 7 and responses pass unchanged
+    frames = '{make_frame(0, 0, 6, 'h005, 32'h0), make_frame(1, 0, 7, 'h3ff, 32'hdeadbeef),
+               make_frame(2, 1, 6, 'h001, 32'h12345678), make_frame(3, 0, 2, 'h002, 32'h0),
+               make_frame(2, 0, NODE_SCHEDULER, 'h000, ID_SCHED), make_frame(0, 1, 7, 'h010, 32'h5)};
+    foreach (frames[i]) ring.pass_through(frames[i]);
+    waited = 0;
+    while (ring.through.size() > 0 && waited < 200) begin
+      @(ring.tick);
+      waited++;
+    end
+    if (ring.through.size() > 0) bench_fail("frames for nodes 6 and 7 or foreign responses did not pass the ring unchanged");
+
+    // one access to every node at once
+    loop_jobs = 6;
+    for (int n = 0; n < 6; n++) begin
+      automatic int node = n;
+      fork
+        begin
+          ring_result_t answer;
+          logic [31:0]  identity;
+          identity = (node == 0) ? ID_TOP : ((node == NODE_SCHEDULER) ? ID_SCHED : ID_SLICE + node - 1);
+          ring_access(node, 0, 0, 0, answer);
+          if (answer.error || answer.data != identity) bench_fail($sformatf("concurrent ID read of node %0d failed", node));
+          loop_jobs--;
+        end
+      join_none
+    end
+    wait (loop_jobs == 0);
+
+    // out-of-range destinations
+    if (DESTS_PER_SLICE < 256) begin
+      int id;
+      for (int s = 0; s < SLICES; s++) begin
+        push_mark(s * 256 + DESTS_PER_SLICE + s, 50, 1, 0, 1, id);
+        push_ack(s * 256 + 255, 300, 0, 1, id);
+      end
+      wait_cycles(100);
+      reg_check(NODE_TOP, TOP_DROP_COUNT, drop_count_expected, "DROP_COUNT after out-of-range records");
+      reg_check(NODE_TOP, TOP_STATUS, 1, "top STATUS after out-of-range records");
+      reg_write(NODE_TOP, TOP_STATUS, 0);
+      reg_check(NODE_TOP, TOP_STATUS, 1, "top STATUS after writing 0");
+      reg_write(NODE_TOP, TOP_STATUS, 1);
+      reg_check(NODE_TOP, TOP_STATUS, 0, "top STATUS after writing 1");
+      top_status_expected = 0;
+    end else begin
+      note("DESTS_PER_SLICE is 256, so no local ID is out of range");
+    end
+
+    // the ring at its functional period
+    ring_period = 10.0;
+    wait_cycles(100);
+    check_busy(4, 0, SLICE_ID, 0, 0, SLICE_STATUS, 0);
+    check_busy(NODE_SCHEDULER, 0, SCHED_ID, 0, 0, SCHED_TIME_NOW, 0);
+    check_reset_values_partial();
+    check_statuses();
+  endtask
+
+  task automatic check_reset_values_partial();
+    reg_check(NODE_TOP, TOP_ID, ID_TOP, "top ID");
+    for (int s = 0; s < SLICES; s++) reg_check(s + 1, SLICE_ID, ID_SLICE + s, "slice ID");
+    reg_check(NODE_SCHEDULER, SCHED_ID, ID_SCHED, "scheduler ID");
+  endtask
+
+  // Slot length
+
+  task automatic test_slot_cycles();
+    int     dests[$];
+    int     rates[$];
+    int     limits[$];
+    int     heavy[$];
+    int     heavy_rates[$];
+    int     heavy_limits[$];
+    int     settings[4];
+    longint count_before[4];
+    real    expected;
+    longint grants_before;
+    settings = '{2, 4, 8, 1};
+
+    power_on(2.5);
+    for (int s = 0; s < SLICES; s++) begin
+      automatic int slice = s;
+      config_jobs++;
+      fork
+        begin
+          configure_slice(slice, 16, 11, 1023);
+          config_jobs--;
+        end
+      join_none
+    end
+    wait (config_jobs == 0);
+    start_grants();
+    dests  = '{dest_of(0, 6), dest_of(1, 7), dest_of(2, 8), dest_of(3, 9)};
+    rates  = '{64, 128, 150, 100};
+    limits = '{65536, 65536, 65536, 65536};
+    enable_list(dests, rates, limits);
+    ack_auto         = 1;
+    ack_age          = 40;
+    ack_generator_on = 1;
+
+    foreach (settings[n]) begin
+      if (settings[n] != model.slot_cycles) set_slot_cycles(settings[n]);
+      wait_cycles(400);
+      foreach (dests[i]) count_before[i] = grant_count[dests[i]];
+      wait_cycles(2400);
+      foreach (dests[i]) begin
+        expected = 2400.0 * 16.0 / (real'(settings[n]) * real'(gap_of(rates[i])));
+        note($sformatf("SLOT_CYCLES %0d: destination 0x%03x with gap %0d granted %0d times in 2400 cycles, paced for %0.1f",
+                       settings[n], dests[i], gap_of(rates[i]), grant_count[dests[i]] - count_before[i], expected));
+        if (real'(grant_count[dests[i]] - count_before[i]) < expected - 2.0 ||
+            real'(grant_count[dests[i]] - count_before[i]) > expected + 2.0)
+          bench_fail($sformatf("destination 0x%03x does not follow its rate at SLOT_CYCLES %0d", dests[i], settings[n]));
+      end
+    end
+
+    // heavy load at four cycles a slot
+    set_slot_cycles(4);
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 20; k < 26; k++) begin
+        heavy.push_back(dest_of(s, k));
+        heavy_rates.push_back(4095);
+        heavy_limits.push_back(65536);
+      end
+    enable_list(heavy, heavy_rates, heavy_limits);
+    use_generator(heavy);
+    model.record_latency_max = 64;
+    model.notice_latency_max = 64;
+    traffic_on(16, 48);
+    wait_cycles(400);
+    grants_before = grant_total;
+    wait_cycles(1500);
+    note($sformatf("SLOT_CYCLES 4 with 24 line-rate destinations: %0d grants per 1000 cycles",
+                   (grant_total - grants_before) * 1000 / 1500));
+    quiesce();
+    foreach (heavy[i]) if (i % 3 == 0) dests.push_back(heavy[i]);
+    final_checks(dests);
+  endtask
+
+  // Records and destinations
+
+  task automatic test_records();
+    int     first;
+    int     second;
+    int     third;
+    int     fourth;
+    int     fifth;
+    int     sixth;
+    int     seventh;
+    int     eighth;
+    int     audit[$];
+    int     id;
+    longint number;
+    longint granted;
+    longint previous;
+    int     samples[6];
+    bit     marks[6];
+    logic [63:0] word;
+    logic [3:0]  flags;
+
+    power_on(2.5);
+    configure_slice(0, 0, 11, 1023);
+    configure_slice(1, 16, 2, 1023);
+    configure_slice(2, 40, 2, 100);
+    configure_slice(3, 255, 11, 1023);
+    start_grants();
+    model.record_latency_max = 80;
+
+    // back-to-back records for one destination
+    first = dest_of(0, 0);
+    second = dest_of(0, 1);
+    audit = '{first, second};
+    enable_dest(first, 3000, 256);
+    enable_dest(second, 1500, 256);
+    wait_grant(first, -FAR, 2000, granted);
+    wait_grant(second, -FAR, 2000, granted);
+    wait_cycles(60);
+    samples = '{100, 4000, 16, 30000, 0, 2048};
+    marks   = '{1, 1, 0, 1, 0, 1};
+    foreach (samples[i]) push_mark(first, samples[i], marks[i], 0, 1, id);
+    wait_mark(id, number);
+    wait_cycles(250);
+    audit_dest(first);
+
+    // interleaved records of two destinations
+    for (int i = 0; i < 6; i++) push_mark((i % 2) ? second : first, 500 * i + 7, i % 3 != 0, 0, 1, id);
+    wait_mark(id, number);
+    wait_cycles(250);
+    audit_dest(first);
+    audit_dest(second);
+
+    // RTT extremes: wrapped timestamps and saturation
+    samples = '{'h800000, -5, 0, 15, 16, 16383};
+    foreach (samples[i]) push_mark(second, samples[i], 0, 0, 1, id);
+    wait_mark(id, number);
+    wait_cycles(250);
+    audit_dest(second);
+
+    // mark fraction to its limit and the rate to its floor
+    third = dest_of(0, 2);
+    audit.push_back(third);
+    enable_dest(third, 4095, 256);
+    wait_grant(third, -FAR, 2000, granted);
+    for (int i = 0; i < 40; i++) push_mark(third, 64, 1, 0, 1, id);
+    wait_mark(id, number);
+    wait_cycles(250);
+    audit_dest(third);
+    for (int i = 0; i < 20; i++) push_mark(third, 64, 0, 0, 1, id);
+    wait_mark(id, number);
+    wait_cycles(250);
+    audit_dest(third);
+
+    // increases counted modulo 32 periods
+    model.record_latency_max = 16;
+    fourth = dest_of(1, 0);
+    fifth  = dest_of(1, 1);
+    audit.push_back(fourth);
+    audit.push_back(fifth);
+    enable_dest(fourth, 100, 256);
+    enable_dest(fifth, 4000, 256);
+    wait_grant(fourth, -FAR, 2000, granted);
+    wait_grant(fifth, -FAR, 2000, granted);
+    wait_cycles(40);
+    audit_dest(fourth);
+    audit_dest(fifth);
+    wait_cycles(36 * 4 * 2);
+    send_mark(fourth, 100, 0, number);
+    send_mark(fifth, 100, 0, number);
+    wait_cycles(40);
+    audit_dest(fourth);
+    audit_dest(fifth);
+    if (model.candidate_rate[fourth][0] >= 100 + 32 * 16)
+      bench_fail("the increase was not counted modulo 32 periods");
+
+    // increase withheld above the delay target
+    sixth = dest_of(2, 0);
+    audit.push_back(sixth);
+    enable_dest(sixth, 1000, 256);
+    wait_grant(sixth, -FAR, 2000, granted);
+    wait_cycles(40);
+    audit_dest(sixth);
+    samples = '{16000, 0, 0, 0, 0, 0};
+    for (int i = 0; i < 4; i++) begin
+      // the fourth record brings the RTT average exactly to the delay target
+      if (i == 3) samples[i] = 16 * (model.rtt[sixth] + 8 * (100 - model.rtt[sixth]));
+      wait_cycles(40);
+      send_mark(sixth, samples[i], 0, number);
+      wait_cycles(30);
+      audit_dest(sixth);
+    end
+    if (model.rtt[sixth] != 100) bench_fail($sformatf("RTT average %0d, the record meant to reach the target of 100", model.rtt[sixth]));
+    model.record_latency_max = 80;
+
+    // rate below the minimum
+    seventh = dest_of(3, 0);
+    audit.push_back(seventh);
+    enable_dest(seventh, 5, 256);
+    wait_grant(seventh, -FAR, 2000, granted);
+    wait_cycles(40);
+    audit_dest(seventh);
+
+    // disable and enable again while the token is out
+    eighth = dest_of(3, 1);
+    audit.push_back(eighth);
+    enable_dest(eighth, 32, 512);
+    wait_grant(eighth, -FAR, 2000, granted);
+    wait_cycles(40);
+    disable_dest(eighth);
+    probe(eighth, 0, word, flags);
+    if (flags[1:0] != 2'b10) bench_fail($sformatf("flags 0x%x of a disabled destination whose token is out", flags));
+    reg_write(4, SLICE_DEST_RATE, 4095);
+    rate_shadow[3] = 4095;
+    dest_command(eighth, 1);
+    audit_dest(eighth);
+    wait_grant(eighth, granted, 2000, granted);
+    wait_cycles(40);
+    disable_dest(eighth);
+    send_ack(eighth, 512, number);
+    wait_grant(eighth, granted, 2000, granted);
+    wait_cycles(600);
+    probe(eighth, 0, word, flags);
+    if (flags[1:0] != 2'b00) bench_fail($sformatf("flags 0x%x after the token of a disabled destination came back", flags));
+    model.check_flags(eighth, flags);
+    previous = grant_count[eighth];
+    enable_dest(eighth, 4095, 512);
+    wait_cycles(100);
+    if (grant_count[eighth] != previous + 1) bench_fail("a destination enabled again without a token got no new token");
+    audit_dest(eighth);
+
+    final_checks(audit);
+  endtask
