@@ -1,7 +1,8 @@
 # Checks that end each layout stage
 
 # Every stage ends on clocked registers and timed endpoints; once the grid is
-# in, also on its connectivity, and after detailed placement on legal cells.
+# in, also on its connectivity, after detailed placement on legal cells, and
+# after detailed routing on complete wires without rule violations.
 # Between the swap and the stitch the scan inputs are open, so those stages
 # leave out the timed endpoints.
 set stage_checks {
@@ -15,6 +16,16 @@ set stage_checks {
   global_place          {clocked timed}
   repair_design         {clocked timed}
   detail_place          {clocked timed placement power_grid}
+  cts                   {clocked timed placement power_grid}
+  cts_repair            {clocked timed placement power_grid}
+  route_global          {clocked timed placement power_grid}
+  route_repair          {clocked timed placement power_grid}
+  route_detail          {clocked timed placement power_grid routed route_violations antennas}
+  route_fill            {clocked timed placement power_grid routed route_violations antennas}
+  finish                {clocked timed placement power_grid routed route_violations antennas}
   views                 {}
+  finish_views          {}
 }
-check_run [dict get $stage_checks $::env(STAGE)]
+# From the clock tree on both corners are loaded, and the checks then note
+# that they time the first one, the slow corner, which is what they judge.
+check_run -allow STA-1556 [dict get $stage_checks $::env(STAGE)]

@@ -37,7 +37,7 @@ read_rtl -top $top {*}$blackboxes $::env(SYNTH_RTL)
 set mode func
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+synthesize -effort $::env(SYNTH_EFFORT) -stages [file rootname $::env(SYNTH_NETLIST)]_stages
 
 # Write the netlist and the reports
 write_netlist $::env(SYNTH_NETLIST)
