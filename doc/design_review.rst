@@ -36,8 +36,8 @@ Plan review
    * - R4
      - A reset of one domain clears only one toggle of a ring node's handshake. A core reset alone makes the node perform a held write a second time, and a ring reset alone makes the core perform whatever the holding register contains.
      - serious
-     - Each node brings each domain's reset into the other and clears both toggles while either is asserted. An access cut off this way ends with an error response.
-     - ``test=reset_handshake``, ``test=ring_reset``
+     - During a core reset the node's acknowledge toggle follows its request toggle, so an outstanding access is answered with an error and never performed. A ring reset is held for three ring cycles after it ends and brought into the core domain before the request toggle is cleared, so the core side never sees a false request. Clearing both toggles on either reset was rejected, because a core reset shorter than one ring cycle is invisible to the ring side, which then sees a cleared toggle as a new request.
+     - ``test=core_reset``, ``test=ring_reset``
    * - R5
      - A core reset alone reloads the credit counters while the packer still holds granted flits, so its returns push a channel past the packer's buffer. Bytes in flight cleared by the reset underflow when the far end acknowledges them.
      - serious
@@ -99,7 +99,7 @@ Second review of the plan
      - The credit counters were loaded at reset, when every ``INIT_CREDIT`` register still holds its reset value, so a programmed initial credit never reached them.
      - serious
      - Writing 1 to ``START`` loads the counters from ``INIT_CREDIT`` once. Later writes of ``INIT_CREDIT`` change nothing until the next core reset and start.
-     - ``test=credits``, ``test=ring_config``
+     - ``test=credits``, ``test=ring``
    * - S3
      - The slices were sent a core cycle count and could not turn it into a slot, because ``SLOT_CYCLES`` is a scheduler register that can change at run time.
      - serious
@@ -119,4 +119,4 @@ Second review of the plan
      - Nothing created or retired tokens, so no destination could start after a core reset and none could be taken out of service.
      - serious
      - Each destination is enabled and disabled through ``DEST_CTRL`` (interface specification, section "Destinations").
-     - ``test=dest_control``
+     - ``test=records``

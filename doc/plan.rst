@@ -119,9 +119,13 @@ reset of one domain alone does at the ports is specified in the interface
 specification, section "Resets".
 
 The only clock crossings are inside the ring nodes, where a toggle handshake
-carries a held register value between the domains. Each node synchronizes
-each domain's reset into the other domain and clears both toggles of a pair
-while either reset is asserted.
+carries a held register value between the domains. During a core reset a
+node's acknowledge toggle follows its request toggle, so an outstanding access
+is answered with an error and never performed. A ring reset is stretched to
+three ring cycles and synchronized into the core domain before the request
+toggle is cleared, so the core side never takes the cleared toggle for a new
+request. The core reset is not brought into the ring domain, because a core
+reset shorter than one ring cycle could be missed there.
 
 Full scan covers every level. Chains are built per partition and per clock
 domain, five at every level (0 to 3 on ``core_clk``, 4 on ``ring_clk``), so
