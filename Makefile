@@ -82,7 +82,7 @@ cts: $(BUILD)/4_2_cts_repair.odb
 global_route: $(BUILD)/5_2_route_repair.odb
 route: $(BUILD)/5_4_route_fill.odb
 final: $(BUILD)/6_1_finish.odb
-views: $(FINAL)/$(LEVEL).lef $(FINAL)/$(LEVEL)_slow.lib $(FINAL)/$(LEVEL)_fast.lib
+views: $(if $(filter $(LEVEL),$(PARTITIONS)),$(FINAL)/$(LEVEL).lef $(FINAL)/$(LEVEL)_slow.lib $(FINAL)/$(LEVEL)_fast.lib)
 gds: $(FINAL)/$(LEVEL).gds
 image: $(FINAL)/$(LEVEL).png
 
@@ -117,7 +117,9 @@ LAYOUT_ENV = LEVEL=$(LEVEL) FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR)
 
 # Stages from the clock tree on repair and report at both corners
 corners_of = $(if $(filter $(1),$(CTS_STAGES) $(ROUTE_STAGES) $(FINISH_STAGES)),slow fast,slow)
-COMMON := flow/common.tcl $(SETTINGS) $(SDC) $(PNR_HOOK)
+# A partition's views feed the timing of every stage at the top, not only its
+# floorplan, so each stage reruns when they change.
+COMMON := flow/common.tcl $(SETTINGS) $(SDC) $(PNR_HOOK) $(VIEWS)
 
 $(BUILD)/2_1_floorplan.stamp: $(BUILD)/1_synth.v $(VIEWS)
 $(BUILD)/2_3_pdn.stamp: flow/grid_partition.tcl flow/grid_top.tcl
@@ -155,9 +157,9 @@ BLOCK_GDS := $(foreach part,$(BLACKBOXES),build/$(part)/final/$(part).gds)
 $(BUILD)/6_3_gds.stamp: flow/finish_gds.py $(BUILD)/6_1_finish.odb $(BLOCK_GDS)
 $(FINAL)/$(LEVEL).gds: $(BUILD)/6_3_gds.stamp
 	@echo "layout: $(LEVEL) stream"
-	@/usr/bin/time -f "6_3_gds: %e s" $(GDS_CMD) flow/finish_gds.py -rd def=$(FINAL)/$(LEVEL).def -rd out=$@ \
-	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd layer_map=$(PLATFORM_DIR)/KLayout/asap7.lyp \
-	  -rd lefs="$(LEFS)" -rd gds="$(CELL_GDS) $(BLOCK_GDS)" -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
+	@/usr/bin/time -f "6_3_gds: %e s" $(GDS_CMD) flow/finish_gds.py -rd design=$(FINAL)/$(LEVEL).def -rd out=$@ \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(LEFS)" -rd gds="$(CELL_GDS) $(BLOCK_GDS)" \
+	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
 	  > $(LOGS)/6_3_gds.log 2>&1 || (tail -30 $(LOGS)/6_3_gds.log; exit 1)
 	@tail -1 $(LOGS)/6_3_gds.log
 
@@ -167,8 +169,9 @@ build/%.gds: FORCE
 # Layout picture
 $(FINAL)/$(LEVEL).png: $(BUILD)/6_1_finish.odb flow/finish_image.tcl
 	@echo "layout: $(LEVEL) picture"
-	@LEFS="$(LEFS)" DEF=$(FINAL)/$(LEVEL).def IMAGE=$@ $(IMAGE_CMD) flow/finish_image.tcl > $(LOGS)/6_4_image.log 2>&1 \
-	  || (tail -30 $(LOGS)/6_4_image.log; exit 1)
+	@/usr/bin/time -f "6_4_image: %e s" env LEFS="$(LEFS)" DEF=$(FINAL)/$(LEVEL).def IMAGE=$@ \
+	  $(IMAGE_CMD) flow/finish_image.tcl > $(LOGS)/6_4_image.log 2>&1 || (tail -30 $(LOGS)/6_4_image.log; exit 1)
+	@tail -1 $(LOGS)/6_4_image.log
 
 # Floorplan and scan targets of the placed design
 check_floorplan: $(BUILD)/3_5_detail_place.odb
@@ -179,3 +182,6 @@ test_floorplan_check:
 
 clean:
 	rm -rf $(BUILD)
+
+include flow/checks.mk
+include flow/signoff_scripts.mk

@@ -44,6 +44,33 @@ proc load_stage {name} {
   read_constraints
 }
 
+# Load a stage from after the clock tree
+# The port budgets then count from the register nearest the mean clock
+# arrival. The scan enable is freed: the functional mode ties it low, which
+# would leave the shift paths from flop to flop without hold repair and the
+# enable net without buffers. It gets the scan inputs' share of the period
+# for setup, and settles while the clocks are stopped, so its own paths need
+# no hold.
+proc load_tree_stage {name} {
+  set ::clock_tree_built 1
+  load_stage $name
+  set_routing_layers -signal [join $::signal_layers -] -clock [join $::clock_layers -]
+  set_wire_rc -clock -layer M5
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay -clock core_clk [expr {0.4 * $::core_period}] [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+
+  # Time unread inputs from the clock edge
+  # An input that reaches no pin, such as a reserved bit of a record, becomes
+  # an unconstrained endpoint once its delay counts from a reference pin.
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && ![llength [$net getITerms]]} {
+      set_input_delay -clock core_clk 0 [get_ports [$bterm getName]]
+    }
+  }
+}
+
 proc save_stage {name} {
   write_db $::results/$name.odb
   write_def $::results/$name.def
@@ -140,5 +167,51 @@ proc remove_dead_drivers {net} {
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
     set net $next
+  }
+}
+
+# Write a stage's timing, limit and area reports, and print its figures
+# Setup is judged at the slow corner and hold at every loaded corner.
+proc report_stage {name} {
+  foreach corner $::corners {
+    report_checks -corner $corner -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+      > $::reports/${name}_setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+      > $::reports/${name}_hold_$corner.rpt
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::reports/${name}_limits.rpt
+
+  # Add up the standard cells, leaving out SRAMs, taps and fill
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+
+  set figures [format "%s: setup WNS %.1f ps, TNS %.1f ps (slow)" $name \
+    [worst_slack -max -corner slow] [total_negative_slack -max -corner slow]]
+  foreach corner $::corners {
+    append figures [format ", hold WNS %.1f ps, TNS %.1f ps (%s)" \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner] $corner]
+  }
+  append figures [format ", cell area %.1f um2" $area]
+  puts $figures
+  set out [open $::reports/${name}_figures.txt w]
+  puts $out $figures
+  close $out
+}
+
+# Extract the routed wires, write them for each corner and time each corner
+# on its own file
+# The kit has one set of extraction rules, so the corners' files are alike.
+# Extraction drops the router's patches: write the database before it.
+proc extract_corners {base} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  foreach corner $::corners {
+    write_spef ${base}_$corner.spef
+    read_spef -corner $corner ${base}_$corner.spef
   }
 }

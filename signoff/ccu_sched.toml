@@ -3,7 +3,7 @@ design = "designs/ccu_sched.json"
 
 [files]
 synth = "build/ccu_sched/1_synth.v"
-def = "build/ccu_sched/3_5_detail_place.def"
+def = "build/ccu_sched/final/ccu_sched.def"
 gds = "build/ccu_sched/final/ccu_sched.gds"
 
 [[macro]]

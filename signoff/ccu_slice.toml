@@ -3,7 +3,7 @@ design = "designs/ccu_slice.json"
 
 [files]
 synth = "build/ccu_slice/1_synth.v"
-def = "build/ccu_slice/3_5_detail_place.def"
+def = "build/ccu_slice/final/ccu_slice.def"
 gds = "build/ccu_slice/final/ccu_slice.gds"
 
 [[macro]]

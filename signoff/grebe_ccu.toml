@@ -3,7 +3,7 @@ design = "designs/grebe_ccu.json"
 
 [files]
 synth = "build/grebe_ccu/1_synth.v"
-def = "build/grebe_ccu/3_5_detail_place.def"
+def = "build/grebe_ccu/final/grebe_ccu.def"
 gds = "build/grebe_ccu/final/grebe_ccu.gds"
 
 [[macro]]

@@ -45,3 +45,33 @@ set scan_chains {
   ring_clk {4}
 }
 set scan_partitions $partition_row
+
+# Clock tree
+# The partitions' clock pins stay on the tree, which balances the top's own
+# registers against each pin's arrival plus the partition's insertion delay
+# from its timing view. The top has no SRAMs and no padding of its own.
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_max_skew 20
+set sram_masters {}
+set clock_insertion_targets {}
+set clock_insertion_tolerance 6
+set clock_pad_buffer BUFx2_ASAP7_75t_R
+
+# Repair margins, in ps
+set setup_margin 10
+set hold_margin 20
+
+# Global routing capacity kept back on every signal layer
+set routing_adjustment 0.25
+
+# Keep-outs along each SRAM's pin edge by layer (the top has no SRAMs)
+set sram_pin_keepout {V4 {0.04 0.1} M5 {0.06 0.1}}
+set sram_keepout_spacing 0.072
+
+# Fill cells of each threshold, and the cells left out of the final netlist
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set physical_cells [concat TAPCELL_ASAP7_75t_R $fill_cells]

@@ -1,0 +1,17 @@
+# Detailed route
+
+source $::env(FLOW_DIR)/common.tcl
+load_tree_stage 5_2_route_repair
+
+# Route on the tracks of the level's layers
+detailed_route -output_drc $reports/5_3_route_drc.rpt -bottom_routing_layer M1 \
+  -top_routing_layer [lindex $signal_layers end] -verbose 1
+
+# Check the antenna rules and the placement
+check_antennas -report_file $reports/5_3_antennas.rpt
+check_placement -verbose
+save_stage 5_3_route_detail
+
+# Report timing on the extracted wires, once the database is written
+extract_corners $results/5_3_route_detail
+report_stage 5_3_route_detail

@@ -1,0 +1,58 @@
+# Global route
+
+source $::env(FLOW_DIR)/common.tcl
+load_tree_stage 4_2_cts_repair
+
+# Keep vias and M5 off the SRAM pin edge
+# Some SRAM pins on M4 end 24 nm short of the SRAM's own supply bars on the
+# same track. A via dropped onto such a pin needs metal that reaches the bar,
+# and the router otherwise runs nets that feed two stacked SRAMs down the pin
+# column on M5 and drops onto both. The pins are left to wires that come in
+# on M4 from the west. Each keep-out stops short of the M5 supply straps, whose
+# own spacing keeps wires and vias off the pins where they pass close by.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set spacing [expr {round($sram_keepout_spacing * $dbu)}]
+set straps {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} continue
+  if {[$inst getOrient] ne "R0"} {
+    error "route: [$inst getName] is not in R0, so its pins are not on its west edge"
+  }
+  set box [$inst getBBox]
+  dict for {layer reach} $sram_pin_keepout {
+    lassign $reach outside inside
+    set left [expr {[$box xMin] - round($outside * $dbu)}]
+    set right [expr {[$box xMin] + round($inside * $dbu)}]
+    foreach strap $straps {
+      lassign $strap x0 y0 x1 y1
+      if {$y1 <= [$box yMin] || $y0 >= [$box yMax] || $x1 + $spacing <= $left || $x0 - $spacing >= $right} continue
+      if {$x1 <= [$box xMin]} {
+        set left [expr {max($left, $x1 + $spacing)}]
+      } else {
+        set right [expr {min($right, $x0 - $spacing)}]
+      }
+    }
+    if {$left < $right} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $left [$box yMin] $right [$box yMax]
+    }
+  }
+}
+
+# Route with part of each layer kept back for the detailed router
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+
+# Report timing on the global routes
+estimate_parasitics -global_routing
+report_stage 5_1_route_global
+save_stage 5_1_route_global

@@ -1,0 +1,19 @@
+# Timing repair on the global routes
+
+source $::env(FLOW_DIR)/common.tcl
+load_tree_stage 5_1_route_global
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+estimate_parasitics -global_routing
+
+# Repair on the routed wires, then route again what moved
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/5_2_congestion.rpt
+
+estimate_parasitics -global_routing
+report_stage 5_2_route_repair
+save_stage 5_2_route_repair
