@@ -660,6 +660,70 @@ and a grant on one VC in one cycle leave the count unchanged. A counter at 0
 allows no grant in the cycle in which a return arrives, and allows one in the
 next.
 
+Load on one slice
+-----------------
+
+The sustained workload spreads records, acknowledgments and grants over the
+four slices. When the load gathers in one slice, three resources of that slice
+set its rates. The rules below are per core cycle, for the slice's own grants
+``g``, reschedules ``r``, accepted marks ``m`` and accepted acknowledgments
+``a``. They hold on average over an interval, and each count can differ by one
+for every enabled destination of the slice because of the tokens and records
+held at the ends of the interval.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Takes in a cycle
+     - Rule
+   * - Slice's lane into the destination table
+     - one message of the slice (insert or reschedule) or one drained group of
+       the slice's destinations
+     - ``2 * (g + r) <= 1``
+   * - Rate pipeline
+     - one operation, pending notices and records in turn
+     - ``m >= g / 2`` while records wait
+   * - Window tracker
+     - one acknowledgment, which waits while a grant uses its bank
+     - ``a >= 1 - g`` while acknowledgments wait and windows stay open
+
+The scheduler's destination table has one lane for each slice. A drained
+group is all the entries of one destination in one drained slot. When a
+message and a drained group both wait, they take the lane in turn. Every
+insert or reschedule writes one calendar entry, and that entry later drains as
+a group of its own, so each grant and each reschedule costs the lane two
+cycles. Two entries of one destination that drain from one slot share a group,
+a message and a drained group of one destination take the lane together, and a
+deferral writes no entry, all of which can only lower that cost. While messages
+and drained groups of the slice wait in every cycle, the lane is busy in every
+cycle and ``2 * (g + r)`` reaches 1.
+
+Once the lane is full, the slice's messages wait in the scheduler's queue and
+the slice runs out of credits. Every operation of the rate pipeline holds one
+of eight places in the slice's output queue from its entry until its message
+leaves for the scheduler, or until its last stage if it sends none. The
+pipeline then takes a new operation only when a place comes free, and it gives
+those turns to pending notices and records alternately. A record that takes its
+destination's pending grant notice along serves that notice too. Every grant
+notice is served once, so the records accepted are at least half the grants.
+
+The window tracker takes one acknowledgment a cycle from the slice's queue.
+Within a bank a grant goes first (see "Window rules"), so each grant costs the
+acknowledgments at most one cycle.
+
+Nothing is lost under this load. A notice waits as a pending bit, and a
+record waits in the slice's queue and then in the top's queue for the slice.
+While that queue is full the top holds ``mark_ready`` or ``ack_ready`` low,
+which holds back records for every slice.
+
+For example, suppose that all traffic goes to one slice, with enough
+destinations at the full rate that messages and drained groups always wait,
+and a mark and an acknowledgment are offered in every cycle. If no record
+moves a departure (unmarked records at rate 4,095), ``r`` is 0. The slice
+then grants one flit every two cycles, accepts at least one mark every four
+cycles and at least one acknowledgment every two cycles.
+
 Latency bounds
 --------------
 

@@ -213,3 +213,24 @@ output_ns = [0.0, 4.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Scan is stitched in layout; equivalence compares the functional mode
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement, and the functional mode holds scan_en and test_mode low"
+
+# Register ring node
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acknowledge_toggle", "u_ring_node.request_toggle", "u_ring_node.ring_down"]
+reason = "the ring node's request and acknowledge toggles and its ring reset flag, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.hold_write", "u_ring_node.hold_data", "u_ring_node.hold_addr", "u_ring_node.response_error", "u_ring_node.response_data"]
+reason = "held request and response values, captured only after the synchronized toggle shows that they are stable"
+
+[power]
+workload = "test=workload +ring_ns=10"

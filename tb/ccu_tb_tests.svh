@@ -546,50 +546,212 @@
 
   // All traffic into one slice
 
-  task automatic test_one_slice();
-    int     dests[$];
-    int     rates[$];
-    int     limits[$];
-    int     audit[$];
+  // Check one window against the load rules of one slice. Every count may be
+  // off by the tokens and records held at the ends of the window, at most one
+  // for each destination in play.
+  task automatic measure_one_slice(input string phase, input int dests[$], input int cycles, input bit no_moves);
     longint grants_before;
     longint marks_before;
     longint acks_before;
+    longint offered_marks;
+    longint offered_acks;
+    longint counts_before[$];
     longint grants;
     longint marks;
     longint acks;
-    longint offered_marks;
-    longint offered_acks;
+    longint slack;
+    int     idle;
 
-    power_on(2.5);
-    configure_slice(0, 16, 11, 1023);
-    model.record_latency_max = 96;
-    model.notice_latency_max = 96;
-    for (int k = 0; k < 64; k++) begin
-      dests.push_back(dest_of(0, k));
-      rates.push_back(4095);
-      limits.push_back(65536);
-      if (k % 4 == 0) audit.push_back(dest_of(0, k));
-    end
-    enable_list(dests, rates, limits);
-    use_generator(dests);
-    start_grants();
-    traffic_on(16, 48);
-    wait_cycles(600);
+    foreach (dests[i]) counts_before.push_back(grant_count[dests[i]]);
     grants_before = grant_total;
     marks_before  = mark_total;
     acks_before   = ack_total;
     offered_marks = mark_offered;
     offered_acks  = ack_offered;
-    wait_cycles(2000);
-    note($sformatf("a mark was offered in %0d cycles and an acknowledgment in %0d cycles of the 2000",
-                   mark_offered - offered_marks, ack_offered - offered_acks));
-    grants = (grant_total - grants_before) * 1000 / 2000;
-    marks  = (mark_total - marks_before) * 1000 / 2000;
-    acks   = (ack_total - acks_before) * 1000 / 2000;
-    note($sformatf("one slice: %0d grants, %0d marks and %0d acknowledgments per 1000 cycles", grants, marks, acks));
-    if (grants < 450) bench_fail("grant notices starve behind records in one slice");
-    if (marks < 450) bench_fail("records starve behind grant notices in one slice");
-    if (acks < 450) bench_fail("acknowledgments starve behind grants in one slice");
+    wait_cycles(cycles);
+    grants = grant_total - grants_before;
+    marks  = mark_total - marks_before;
+    acks   = ack_total - acks_before;
+    slack  = dests.size();
+    note($sformatf("%s: %0d grants, %0d marks and %0d acknowledgments in %0d cycles", phase, grants, marks, acks,
+                   cycles));
+
+    // the sources must keep a record waiting at both ports
+    if (mark_offered - offered_marks < cycles - 1 || ack_offered - offered_acks < cycles - 1)
+      bench_fail($sformatf("%s: a mark was offered in %0d cycles and an acknowledgment in %0d of %0d", phase,
+                           mark_offered - offered_marks, ack_offered - offered_acks, cycles));
+
+    // table lane: 2 (g + r) <= 1, reached while the lane is busy
+    if (2 * grants > cycles + 2 * slack)
+      bench_fail($sformatf("%s: %0d grants in %0d cycles, above the table lane's one grant in two cycles", phase, grants,
+                           cycles));
+    if (no_moves && 2 * grants < cycles - 2 * slack)
+      bench_fail($sformatf("%s: %0d grants in %0d cycles with no reschedule, below the table lane's one grant in two cycles",
+                           phase, grants, cycles));
+
+    // rate pipeline: notices and records in turn, m >= g / 2
+    if (2 * marks < grants - slack)
+      bench_fail($sformatf("%s: %0d marks against %0d grants, records did not get every second turn", phase, marks, grants));
+
+    // window tracker: an acknowledgment waits only for a grant in its bank, a >= 1 - g
+    if (acks < cycles - grants - slack)
+      bench_fail($sformatf("%s: %0d acknowledgments against %0d grants in %0d cycles", phase, acks, grants, cycles));
+
+    // no destination starves
+    idle = 0;
+    foreach (dests[i]) if (grant_count[dests[i]] == counts_before[i]) idle++;
+    if (idle > 0) bench_fail($sformatf("%s: %0d destinations were never granted in %0d cycles", phase, idle, cycles));
+  endtask
+
+  // A command or a probe waits while its window bank takes a grant in every
+  // cycle. In such a burst the second of two writes is refused when the first
+  // is a command (variant 0, the enable of a new destination) or a probe
+  // (variant 1), and a command written behind a waiting probe is taken, the
+  // probe still reading its own destination (variant 2). Acknowledgments of
+  // no bytes for the bank pile up behind the grants meanwhile.
+  task automatic pending_in_burst(input int slice, input int target, input int other, input int fresh, input int idle,
+                                  input int variant);
+    ring_result_t first;
+    ring_result_t second;
+    logic [31:0]  value;
+    logic [31:0]  low;
+    logic [31:0]  high;
+    int           waited;
+    int           bank;
+    int           node;
+    int           id;
+    longint       number;
+    string        what;
+    bank = target & 1;
+    node = slice + 1;
+    what = (variant == 0) ? "DEST_CTRL after DEST_CTRL"
+         : ((variant == 1) ? "PROBE_SELECT after PROBE_SELECT" : "DEST_CTRL after PROBE_SELECT");
+
+    // release credits on the channels of the bank alone
+    for (int v = bank; v < VCS; v += 2) forced_pulses[v] = 16;
+    waited = 0;
+    while (bank_run_end[slice][bank] - bank_run_start[slice][bank] < 2 && waited < 200) begin
+      @(core_tick);
+      waited++;
+    end
+    for (int i = 0; i < 16; i++) push_ack(target, 0, 0, 1, id);
+    if (variant == 0) ring_access(node, 1, SLICE_DEST_CTRL, {22'd0, 2'd1, 8'(fresh & 255)}, first);
+    else ring_access(node, 1, SLICE_PROBE_SELECT, {23'd0, 1'b1, 8'(idle & 255)}, first);
+    if (variant == 1) ring_access(node, 1, SLICE_PROBE_SELECT, {23'd0, 1'b0, 8'(other & 255)}, second);
+    else if (variant == 0) ring_access(node, 1, SLICE_DEST_CTRL, {22'd0, 2'd2, 8'(other & 255)}, second);
+    else ring_access(node, 1, SLICE_DEST_CTRL, {22'd0, 2'd1, 8'(target & 255)}, second);
+    note($sformatf("bank %0d of slice %0d granted in every cycle from %0d to %0d, %s written in cycles %0d to %0d",
+                   bank, slice, bank_run_start[slice][bank], bank_run_end[slice][bank], what, first.sent, second.answered));
+    if (bank_run_start[slice][bank] > first.sent - 2 || bank_run_end[slice][bank] < second.answered)
+      bench_fail($sformatf("the grant burst did not cover both writes of %s", what));
+    if (first.error || first.dropped) bench_fail($sformatf("%s: the first write was refused", what));
+    if (variant == 2) begin
+      if (second.error || second.dropped) bench_fail($sformatf("%s: the command behind a waiting probe was refused", what));
+    end else if (!second.error) begin
+      bench_fail($sformatf("%s: the second write was accepted while the first waited for its bank", what));
+    end
+    if (variant == 0) model.enable(fresh, first.sent, cycle, rate_shadow[slice], limit_shadow[slice]);
+    if (variant == 2) model.enable(target, first.sent, cycle, rate_shadow[slice], limit_shadow[slice]);
+
+    // both complete once the burst ends, the probe with its own destination
+    value  = '1;
+    waited = 0;
+    while ((value[0] || value[9]) && waited < 16) begin
+      reg_read(node, variant ? SLICE_PROBE_SELECT : SLICE_DEST_CTRL, value);
+      if (variant) value[0] = 0;
+      else value[9] = 0;
+      waited++;
+    end
+    if (value[0] || value[9]) bench_fail($sformatf("%s: still pending after the grant burst", what));
+    reg_check(node, SLICE_DEST_CTRL, 0, "DEST_CTRL pending bit after the grant burst");
+    if (variant) begin
+      reg_read(node, SLICE_PROBE_LOW, low);
+      reg_read(node, SLICE_PROBE_HIGH, high);
+      reg_read(node, SLICE_PROBE_FLAGS, value);
+      model.check_window_word(idle, {high, low});
+      model.check_flags(idle, value[3:0]);
+    end
+    wait_ack(id, number);
+
+    // wait until the credits are spent and the tokens are eligible again
+    waited = 0;
+    while (cycle - bank_run_end[slice][bank] < 120 && waited < 2000) begin
+      @(core_tick);
+      waited++;
+    end
+  endtask
+
+  // Disable the destinations of one slice and enable those of another
+  task automatic move_load(input int previous[$], input int next[$], input int rates[$], input int limits[$]);
+    fork
+      foreach (previous[i]) disable_dest(previous[i]);
+      enable_list(next, rates, limits);
+    join
+  endtask
+
+  task automatic test_one_slice();
+    int sets[SLICES][$];
+    int rates[$];
+    int limits[$];
+    int audit[$];
+    int previous[$];
+    int even[$];
+
+    power_on(2.5);
+    for (int s = 0; s < SLICES; s++) begin
+      automatic int slice = s;
+      config_jobs++;
+      fork
+        begin
+          configure_slice(slice, 16, 11, 1023);
+          config_jobs--;
+        end
+      join_none
+    end
+    wait (config_jobs == 0);
+    model.record_latency_max = 96;
+    model.notice_latency_max = 96;
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < 64; k++) begin
+        sets[s].push_back(dest_of(s, k));
+        if (k % 16 == 0) audit.push_back(dest_of(s, k));
+      end
+    for (int k = 0; k < 64; k++) begin
+      rates.push_back(4095);
+      limits.push_back(65536);
+    end
+    start_grants();
+    ring_period = 0.7;
+
+    // move the whole load from slice to slice
+    for (int s = 0; s < SLICES; s++) begin
+      move_load(previous, sets[s], rates, limits);
+      use_generator(sets[s]);
+      traffic_on(16, 48);
+
+      // unmarked records at the full rate move no departure (r = 0)
+      generator_ce_permille = 0;
+      wait_cycles(600);
+      measure_one_slice($sformatf("slice %0d alone, unmarked records", s), sets[s], 2000, 1);
+
+      // marked records cut rates and send reschedules
+      generator_ce_permille = 250;
+      wait_cycles(200);
+      measure_one_slice($sformatf("slice %0d alone, marked records", s), sets[s], 1000, 0);
+
+      quiesce();
+      if (mark_busy || ack_busy) bench_fail("records still waiting at the ports after the traffic stopped");
+
+      // commands and probes behind grant bursts in bank 0
+      even.delete();
+      foreach (sets[s][i]) if ((sets[s][i] & 1) == 0) even.push_back(sets[s][i]);
+      for (int variant = 0; variant < 3; variant++)
+        pending_in_burst(s, even[2 * variant], even[2 * variant + 1], dest_of(s, 65), dest_of(s, 67), variant);
+      audit_list('{dest_of(s, 65), dest_of(s, 67)});
+      previous = sets[s];
+      previous.push_back(dest_of(s, 65));
+    end
+
     quiesce();
     final_checks(audit);
   endtask
@@ -709,6 +871,28 @@
       wait_grant_count(dest, grant_count[dest] + 3, 3000);
     end
 
+    // two stale entries in one slot and the live one after it: a second marked
+    // record grows the gap by 21 more and moves the entry to a later slot, so
+    // the drain of the first slot must leave the destination waiting
+    // Four cycles a slot leave time for both records before that drain.
+    set_slot_cycles(4);
+    for (int n = 0; n < 2; n++) begin
+      dest = dest_of(1 + n, 6);
+      audit.push_back(dest);
+      enable_dest(dest, 200, 65536);
+      wait_grant_count(dest, 1, 3000);
+      while ((7 * grant_count[dest]) % 16 > 5) wait_grant_count(dest, grant_count[dest] + 1, 3000);
+      granted = last_grant_cycle[dest];
+      note($sformatf("two records for 0x%03x after its grant %0d, departure fraction %0d/16", dest, grant_count[dest] - 1,
+                     (7 * grant_count[dest]) % 16));
+      push_mark(dest, 100, 1, granted + 16, 1, id);
+      push_mark(dest, 100, 1, granted + 26, 1, id);
+      wait_mark(id, number);
+      wait_grant_count(dest, grant_count[dest] + 3, 3000);
+    end
+    reg_check(NODE_SCHEDULER, SCHED_STATUS, 0, "scheduler STATUS after stale entries shared a slot");
+    set_slot_cycles(2);
+
     // line-rate destinations: inserts on the drained slot, credit returns meeting grants
     for (int s = 0; s < SLICES; s += 3)
       for (int k = 0; k < 8; k++) begin
@@ -746,6 +930,11 @@
     longint closed;
     longint previous;
     int     audit[$];
+    int     everyone[$];
+    int     rates[$];
+    int     limits[$];
+    longint counts[$];
+    int     starved;
 
     power_on(2.5);
     set_slot_cycles(1);
@@ -829,6 +1018,44 @@
     liveness_base = 300;
     audit_dest(third);
     final_checks(audit);
+
+    // every destination, each grant closing its window until acknowledged,
+    // and some at the lowest rate, whose entries go 511 slots ahead
+    ring_period = 0.7;
+    everyone.delete();
+    for (int s = 0; s < SLICES; s++)
+      for (int k = 0; k < DESTS_PER_SLICE; k++) begin
+        everyone.push_back(s * 256 + k);
+        rates.push_back((k % 16 == 15) ? RATE_MIN : 4095);
+        limits.push_back(int'(model.inflight[s * 256 + k]) + FLIT_BYTES);
+        counts.push_back(grant_count[s * 256 + k]);
+      end
+    model.record_latency_max = 64;
+    model.notice_latency_max = 64;
+    use_generator(everyone);
+    traffic_on(16, 48);
+    mark_generator_on = 0;
+    enable_list(everyone, rates, limits);
+    mark_generator_on = 1;
+    note($sformatf("%0d destinations enabled, each with one flit of window", everyone.size()));
+    wait_cycles(3000);
+    starved = 0;
+    foreach (everyone[i]) begin
+      if (grant_count[everyone[i]] < counts[i] + 2) begin
+        if (starved < 8)
+          bench_fail($sformatf("destination 0x%03x granted %0d times since its enable, expected at least 2", everyone[i],
+                               grant_count[everyone[i]] - counts[i]));
+        starved++;
+      end
+    end
+
+    // Go back to two cycles a slot: at one the drain lag that this load
+    // builds never closes, and the final checks expect a quiet calendar.
+    set_slot_cycles(2);
+    quiesce();
+    audit.delete();
+    foreach (everyone[i]) if (i % 47 == 0) audit.push_back(everyone[i]);
+    final_checks(audit);
   endtask
 
   // Credits
@@ -840,6 +1067,7 @@
     int     limits[$];
     int     audit[$];
     int     waited;
+    longint counts[$];
     initial_credit = '{1, 4, 2, 5, 3, 250, 255, 7};
 
     power_on(2.5);
@@ -907,6 +1135,62 @@
     quiesce();
     foreach (dests[i]) if (i % 2 == 0) audit.push_back(dests[i]);
     final_checks(audit);
+
+    // every counter stops at 255 with all windows closed, then counts down
+    // from there by two grants for each destination
+    foreach (limits[i]) limits[i] = int'(model.inflight[dests[i]]);
+    enable_list(dests, rates, limits);
+    for (int v = 0; v < VCS; v++) forced_pulses[v] = 256;
+    wait_cycles(270);
+    for (int v = 0; v < VCS; v++)
+      reg_check(NODE_SCHEDULER, SCHED_CREDIT + v, 255, $sformatf("CREDIT[%0d] after returns past 255", v));
+    foreach (limits[i]) limits[i] += 2 * FLIT_BYTES;
+    foreach (dests[i]) counts.push_back(grant_count[dests[i]]);
+    enable_list(dests, rates, limits);
+    wait_cycles(300);
+    foreach (dests[i]) count_grants(dests[i], counts[i] + 2, "two flits of window from 255 credits");
+    check_credits();
+    check_statuses();
+
+    // one destination at each place of a picker's group of eight, alone in
+    // its group, on every channel
+    dests.delete();
+    rates.delete();
+    limits.delete();
+    counts.delete();
+    for (int v = 0; v < VCS; v++)
+      for (int m = 0; m < 8; m++) begin
+        dests.push_back((m / 3) * 256 + (m % 3) * 64 + m * 8 + v);
+        rates.push_back(4095);
+        limits.push_back(int'(model.inflight[dests[dests.size() - 1]]) + 2 * FLIT_BYTES);
+        counts.push_back(grant_count[dests[dests.size() - 1]]);
+      end
+    ring_period = 0.7;
+    enable_list(dests, rates, limits);
+    wait_cycles(300);
+    foreach (dests[i]) count_grants(dests[i], counts[i] + 2, "alone in its picker group");
+
+    // two destinations four places apart in a group of their own, on every
+    // channel, so the picker moves on within the group after a grant
+    dests.delete();
+    rates.delete();
+    limits.delete();
+    counts.delete();
+    for (int v = 0; v < VCS; v++)
+      for (int p = 0; p < 4; p++)
+        for (int m = p; m < 8; m += 4) begin
+          dests.push_back(p * 256 + m * 8 + v);
+          rates.push_back(4095);
+          limits.push_back(int'(model.inflight[dests[dests.size() - 1]]) + 2 * FLIT_BYTES);
+          counts.push_back(grant_count[dests[dests.size() - 1]]);
+        end
+    enable_list(dests, rates, limits);
+    wait_cycles(300);
+    foreach (dests[i]) count_grants(dests[i], counts[i] + 2, "paired in its picker group");
+    ring_period = 2.5;
+    check_credits();
+    check_statuses();
+    audit_list(audit);
   endtask
 
   // Ring configuration and error responses
@@ -1191,6 +1475,9 @@
     longint count_before[4];
     real    expected;
     longint grants_before;
+    int     slowest[$];
+    int     slowest_rates[$];
+    int     slowest_limits[$];
     settings = '{2, 4, 8, 1};
 
     power_on(2.5);
@@ -1228,6 +1515,25 @@
           bench_fail($sformatf("destination 0x%03x does not follow its rate at SLOT_CYCLES %0d", dests[i], settings[n]));
       end
     end
+
+    // lowest rate: entries about 505 slots past the drain pointer, near the
+    // far end of the wheel, then due again 512 slots on at one cycle a slot
+    set_slot_cycles(8);
+    for (int k = 0; k < 16; k++) begin
+      slowest.push_back(dest_of(k % SLICES, 30 + k));
+      slowest_rates.push_back(RATE_MIN);
+      slowest_limits.push_back(65536);
+    end
+    enable_list(slowest, slowest_rates, slowest_limits);
+    wait_cycles(200);
+    set_slot_cycles(1);
+    wait_cycles(800);
+    foreach (slowest[i])
+      if (grant_count[slowest[i]] < 2)
+        bench_fail($sformatf("destination 0x%03x at the lowest rate granted %0d times in 512 slots", slowest[i],
+                             grant_count[slowest[i]]));
+    foreach (slowest_limits[i]) slowest_limits[i] = 0;
+    enable_list(slowest, slowest_rates, slowest_limits);
 
     // heavy load at four cycles a slot
     set_slot_cycles(4);
@@ -1299,6 +1605,13 @@
 
     // interleaved records of two destinations
     for (int i = 0; i < 6; i++) push_mark((i % 2) ? second : first, 500 * i + 7, i % 3 != 0, 0, 1, id);
+    wait_mark(id, number);
+    wait_cycles(250);
+    audit_dest(first);
+    audit_dest(second);
+
+    // two records of one destination behind a record of the other
+    for (int i = 0; i < 8; i++) push_mark(((i + 1) % 4 < 2) ? second : first, 300 * i + 5, i % 3 == 1, 0, 1, id);
     wait_mark(id, number);
     wait_cycles(250);
     audit_dest(first);

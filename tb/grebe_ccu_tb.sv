@@ -218,6 +218,8 @@ module grebe_ccu_tb;
   longint     last_grant_cycle[DESTS];
   int         slice_last_grant_dest[SLICES];
   longint     slice_last_grant_cycle[SLICES];
+  longint     bank_run_start[SLICES][2];
+  longint     bank_run_end[SLICES][2];
   int         return_wheel[VCS][RETURN_WHEEL];
   int         return_backlog[VCS];
   bit         packer_hold;
@@ -350,6 +352,8 @@ module grebe_ccu_tb;
       generator_index[s]        = 0;
       slice_last_grant_dest[s]  = -1;
       slice_last_grant_cycle[s] = 0;
+      bank_run_start[s]         = '{-FAR, -FAR};
+      bank_run_end[s]           = '{-FAR, -FAR};
     end
     clear_core_side();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -530,6 +534,8 @@ module grebe_ccu_tb;
     last_grant_cycle[dest]         = cycle;
     slice_last_grant_dest[slice]   = dest;
     slice_last_grant_cycle[slice]  = cycle;
+    if (bank_run_end[slice][dest & 1] != cycle - 1) bank_run_start[slice][dest & 1] = cycle;
+    bank_run_end[slice][dest & 1] = cycle;
     schedule_return(dest & 7);
     if (ack_auto) ack_debts[slice].push_back('{dest: dest, remaining: FLIT_BYTES, granted: cycle});
     if (react_dest == dest) begin
