@@ -17,7 +17,7 @@ PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 
-# Slow- and fast-corner libraries of each threshold in use
+# Slow-, typical- and fast-corner libraries of each threshold in use
 # RVT comes first, so it gives the flops and the clock buffers. SLVT is left
 # out while LVT closes the period, which keeps its share at 0.
 VTS ?= RVT LVT
@@ -27,11 +27,13 @@ cell_libs = $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
             $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
             $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
 CELL_LIBS := $(foreach vt,$(VTS),$(call cell_libs,$(vt),SS))
+TYPICAL_CELL_LIBS := $(foreach vt,$(VTS),$(call cell_libs,$(vt),TT))
 FAST_CELL_LIBS := $(foreach vt,$(VTS),$(call cell_libs,$(vt),FF))
 MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
 
-# The SRAM's one typical view serves both corners. The router reads a library
+# The SRAM's one typical view serves every corner. The router reads a library
 # name only once, so the fast corner reads a copy under a name of its own.
+# The typical corner is only ever loaded alone and reads the view itself.
 FAST_MACRO_LIBS := build/macros/fakeregfile_128x64_fast.lib
 build/macros/%_fast.lib: $(LIB_DIR)/%.lib
 	mkdir -p $(@D)
@@ -53,6 +55,9 @@ SDC := flow/constraints/$(LEVEL).sdc $(if $(filter $(LEVEL),$(PARTITIONS)),flow/
 SETTINGS := flow/settings/$(LEVEL).tcl $(if $(filter $(LEVEL),$(PARTITIONS)),flow/settings/partitions.tcl)
 
 # Partition views at the top
+# Sign-off times the top at the typical corner too, but the top's own stages
+# read only the slow and fast models.
+VIEW_CORNERS := slow typical fast
 ifeq ($(LEVEL),grebe_ccu)
 BLACKBOXES := $(PARTITIONS)
 VIEWS := $(foreach part,$(PARTITIONS),$(foreach view,.lef _slow.lib _fast.lib,build/$(part)/final/$(part)$(view)))
@@ -62,6 +67,7 @@ VIEWS :=
 endif
 LEFS := $(CELL_LEFS) $(filter %.lef,$(VIEWS))
 SLOW_LIBS := $(CELL_LIBS) $(MACRO_LIBS) $(filter %_slow.lib,$(VIEWS))
+TYPICAL_LIBS := $(TYPICAL_CELL_LIBS) $(MACRO_LIBS)
 FAST_LIBS := $(FAST_CELL_LIBS) $(FAST_MACRO_LIBS) $(filter %_fast.lib,$(VIEWS))
 
 # Stages in order, each saved as build/LEVEL/STAGE.odb and .def
@@ -82,7 +88,7 @@ cts: $(BUILD)/4_2_cts_repair.odb
 global_route: $(BUILD)/5_2_route_repair.odb
 route: $(BUILD)/5_4_route_fill.odb
 final: $(BUILD)/6_1_finish.odb
-views: $(if $(filter $(LEVEL),$(PARTITIONS)),$(FINAL)/$(LEVEL).lef $(FINAL)/$(LEVEL)_slow.lib $(FINAL)/$(LEVEL)_fast.lib)
+views: $(if $(filter $(LEVEL),$(PARTITIONS)),$(FINAL)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(LEVEL)_$(corner).lib))
 gds: $(FINAL)/$(LEVEL).gds
 image: $(FINAL)/$(LEVEL).png
 
@@ -112,7 +118,8 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 # Layout stages
 LAYOUT_ENV = LEVEL=$(LEVEL) FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
   RESULTS_DIR=$(BUILD) REPORTS_DIR=$(REPORTS) NETLIST=$(BUILD)/1_synth.v \
-  LEFS="$(LEFS)" SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" DONT_USE="$(LAYOUT_DONT_USE)" THREADS=$(THREADS) \
+  LEFS="$(LEFS)" SLOW_LIBS="$(SLOW_LIBS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+  DONT_USE="$(LAYOUT_DONT_USE)" THREADS=$(THREADS) \
   FINAL_DIR=$(FINAL) STAGE_HOOK=$(CURDIR)/$(PNR_HOOK)
 
 # Stages from the clock tree on repair and report at both corners
@@ -135,9 +142,9 @@ $(foreach pair,$(STAGE_PAIRS),$(eval $(call stage_rule,$(word 1,$(subst :, ,$(pa
 
 # Hand-off views of a partition for the top
 # Each corner's timing model is written in a session that has loaded that
-# corner alone, because with both loaded the fast model takes the slow
+# corner alone, because with several loaded every model takes the slow
 # clock-to-output.
-$(BUILD)/6_2_views_slow.stamp $(BUILD)/6_2_views_fast.stamp: flow/finish_views.tcl $(COMMON) $(BUILD)/6_1_finish.odb
+$(foreach corner,$(VIEW_CORNERS),$(BUILD)/6_2_views_$(corner).stamp): flow/finish_views.tcl $(COMMON) $(BUILD)/6_1_finish.odb
 $(FINAL)/$(LEVEL)_%.lib: $(BUILD)/6_2_views_%.stamp
 	@echo "layout: $(LEVEL) $* view"
 	@$(LAYOUT_ENV) CORNERS=$* STAGE=finish_views /usr/bin/time -f "6_2_views_$*: %e s" \
@@ -145,7 +152,7 @@ $(FINAL)/$(LEVEL)_%.lib: $(BUILD)/6_2_views_%.stamp
 	@tail -1 $(LOGS)/6_2_views_$*.log
 $(FINAL)/$(LEVEL).lef: $(FINAL)/$(LEVEL)_slow.lib ;
 
-build/%.lef build/%_slow.lib build/%_fast.lib: FORCE
+build/%.lef build/%_slow.lib build/%_typical.lib build/%_fast.lib: FORCE
 	@$(MAKE) --no-print-directory views LEVEL=$(firstword $(subst /, ,$*))
 
 # Layout stream, with every cell's layout merged in

@@ -8,7 +8,12 @@ set ::partition_view 1
 set ::clock_tree_built 1
 load_stage 6_1_finish
 set final $::env(FINAL_DIR)
-read_spef $final/${level}_$corners.spef
+
+# Read the routed wires
+# The kit has one set of extraction rules, so every corner's file holds the
+# same extraction and the typical corner reads the slow corner's.
+set wires [dict get {slow slow typical slow fast fast} $corners]
+read_spef $final/${level}_$wires.spef
 
 # Write this corner's timing model, and the abstract once
 write_timing_model -library_name ${level}_$corners $final/${level}_$corners.lib

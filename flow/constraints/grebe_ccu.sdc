@@ -46,12 +46,33 @@ set ring_arrival [at_mean_arrival ring_clk]
 # the shift mode keeps the same shares of its 10 ns period.
 set stream_budget [expr {$core_period * 470.0 / 1205.0}]
 set packer_budget [expr {$core_period * 785.0 / 1205.0}]
-set stream_inputs [get_ports {mark_valid mark_data[*] ack_valid ack_data[*]}]
+set stream_names {mark_valid ack_valid}
+set reserved_names {}
+foreach {bus used width} {mark_data 59 64 ack_data 30 64} {
+  for {set bit 0} {$bit < $width} {incr bit} {
+    if {$bit < $used} {
+      lappend stream_names "$bus\[$bit\]"
+    } else {
+      lappend reserved_names "$bus\[$bit\]"
+    }
+  }
+}
+set stream_inputs [get_ports $stream_names]
 set stream_outputs [get_ports {mark_ready ack_ready}]
 set_input_delay {*}$core_arrival -max $stream_budget $stream_inputs
 set_input_delay {*}$core_arrival -min 0 $stream_inputs
 set_output_delay {*}$core_arrival -max $stream_budget $stream_outputs
 set_output_delay {*}$core_arrival -min 0 $stream_outputs
+
+# Reserved record bits
+# The top bits of both records (mark_data[63:59], ack_data[63:30]) are
+# ignored and drive nothing. They keep the stream budget, counted from the
+# clock edge instead of a register's clock pin, because an input that drives
+# nothing is taken as an unconstrained endpoint once its delay has a
+# reference pin.
+set reserved_inputs [get_ports $reserved_names]
+set_input_delay -clock core_clk -max $stream_budget $reserved_inputs
+set_input_delay -clock core_clk -min 0 $reserved_inputs
 
 # Packer interface, east edge
 set packer_inputs [get_ports {credit_return[*]}]
