@@ -192,3 +192,17 @@ clean:
 
 include flow/checks.mk
 include flow/signoff_scripts.mk
+
+# Every level to GDS with its hand-off views, then the project's own checks
+# and the sign-off of each level, partitions first, one run at a time
+.PHONY: signoff handoff
+handoff:
+	$(MAKE) --no-print-directory gds views image LEVEL=ccu_slice
+	$(MAKE) --no-print-directory gds views image LEVEL=ccu_sched
+	$(MAKE) --no-print-directory gds image LEVEL=grebe_ccu
+
+signoff: handoff
+	$(MAKE) --no-print-directory signoff_scripts
+	status=0; for level in ccu_slice ccu_sched grebe_ccu; do \
+	  signoff run signoff/$$level.toml -j 8 || status=1; \
+	done; exit $$status

@@ -1,0 +1,90 @@
+Runs
+====
+
+Each row is one run of the flow on a committed tree. Timing is setup at the
+slow corner (SS, 0.63 V, 100 C) with 5% OCV, 30 ps uncertainty and a 10%
+derate on the SRAMs, whose only view is typical, so every figure that
+involves an SRAM path is an estimate. Before the clock tree, clocks are ideal
+and wires are estimated from placement. Area is standard-cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - R001
+     - 42b6dee
+     - ccu_sched
+     - synthesis at 256 destinations a slice
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 34,982 cells
+   * - R002
+     - fb381cb
+     - ccu_slice
+     - detailed placement
+     - +36.7
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 3,805
+   * - R002
+     - fb381cb
+     - ccu_sched
+     - detailed placement
+     - +16.9
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 5,673
+   * - R002
+     - fb381cb
+     - grebe_ccu
+     - detailed placement (partitions as placed views)
+     - +155.2
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 42,097 with partitions
+   * - R003
+     - fb381cb
+     - flat, all levels
+     - detailed placement, timed flat
+     - +16.9
+     - 0
+     - +8.2 (SS)
+     - not routed
+     - not routed
+     - n/a
+   * - R004
+     - 4b94360
+     - ccu_slice
+     - whole sign-off of the routed slice
+     - +64.5
+     - 0
+     - +14.3 (FF)
+     - 0
+     - 1 (V0.M1.AUX.3)
+     - 2,870
+
+Records
+-------
+
+* R001_destinations.rst: first synthesis and the choice of ``DESTS_PER_SLICE``.
+* R002_placement.rst: first placement of every level.
+* R003_flat_timing.rst: flat timing across the levels at placement.
+* R004_slice_signoff.rst: first whole sign-off of the routed slice.
