@@ -444,15 +444,25 @@ slice needs more than one rate operation a cycle on average.
    * - Messages to the scheduler (inserts and reschedules)
      - about 0.375
      - 0.8 (4 credits over a 5-cycle loop)
+   * - The slice's lane into the scheduler's destination table (messages and drained entries)
+     - about 0.55
+     - 1
 
-With all traffic driven into one slice, records and notices both wait, and the
-rate pipeline takes them in turn. That slice then accepts about one mark every
-two cycles and the block grants about one flit every two cycles. With the
-workload's share of marks that move a departure, its messages to the scheduler
-stay near 0.75 a cycle, within the 0.8 that its credits allow.
-Acknowledgments keep about one a cycle, because the two window banks take up
-to two operations a cycle against about 1.5. Nothing is lost, because a
-notice is a pending bit and a record waits in its queue.
+The lane is the resource that binds first when load gathers in one slice.
+Every grant costs it two cycles, one for the insert and one for draining that
+entry later, and every reschedule costs two more, so one slice carries at most
+one grant every two cycles. With all traffic driven into one slice, that
+slice therefore grants one flit every two cycles. Its messages then wait in
+the scheduler, its credits run out, and the rate pipeline takes new
+operations only as places in its output queue come free, giving records and
+notices alternate turns. The slice then accepts about one mark every four
+cycles. Acknowledgments take one a cycle from one queue and wait while a
+grant uses their bank, so about three in four cycles carry one. Nothing is
+lost, because a notice is a pending bit and a record waits in its queue and
+then in the top's queue. The rules that the bench checks are stated in the
+interface specification, section "Load on one slice". Under the sustained
+workload the lane of each slice is about half busy, so full rate is not
+affected.
 
 Calendar wheel capacity
 ~~~~~~~~~~~~~~~~~~~~~~~
