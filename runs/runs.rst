@@ -80,6 +80,26 @@ and wires are estimated from placement. Area is standard-cell area.
      - 0
      - 1 (V0.M1.AUX.3)
      - 2,870
+   * - R005
+     - efa44aa
+     - ccu_sched
+     - routed, sign-off timing checks only
+     - +40.1
+     - 0
+     - +15.9 (FF)
+     - 0
+     - not run
+     - 4,695
+   * - R005
+     - efa44aa
+     - grebe_ccu
+     - routed, sign-off timing checks only
+     - +58.7
+     - 0
+     - +18.7 (FF)
+     - 0
+     - not run
+     - 2,110 of its own
 
 Records
 -------
@@ -88,3 +108,4 @@ Records
 * R002_placement.rst: first placement of every level.
 * R003_flat_timing.rst: flat timing across the levels at placement.
 * R004_slice_signoff.rst: first whole sign-off of the routed slice.
+* R005_sched_top_timing.rst: timing checks of the routed scheduler and top.
