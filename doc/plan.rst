@@ -57,31 +57,44 @@ gates are instantiated through ``ccu_clock_gate`` and synchronizers through
 Sizes from the first runs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The cell counts in this subsection are the plan's estimates. The measured
-figures come from the first synthesis and placement runs recorded in
-``runs/``, and the outlines and the choice of ``DESTS_PER_SLICE`` are then set
-from those runs.
+The outlines and the choice of ``DESTS_PER_SLICE`` come from the first
+synthesis runs, recorded in ``runs/`` as R001 (256 destinations a slice) and
+R002 (192). Counts include scan-capable flops and clock gates, and leave out
+buffers added in layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Own cells, estimate
+     - Synthesized at 256 (R001)
+     - Synthesized at 192 (R002)
    * - Slice
      - 22,000
+     - 17,968
+     - 15,460
    * - Scheduler
      - 20,000
+     - 34,982
+     - 28,699
    * - Top
      - 11,000
+     - 5,849
+     - 5,960
 
-With four slices the block holds about 119,000 cells and twenty SRAMs.
-
-``DESTS_PER_SLICE`` is 256 in ``ccu_pkg`` until the first synthesis. The
-specification allows 192 to 256, and the value is chosen from that run. It
-sizes the scheduler's destination table (five flops a destination), its
-pickers and the slices' two pending-notice vectors, which are most of the
-cells that move with it. Throughput does not depend on it. Two banks of 128
+``DESTS_PER_SLICE`` is 192. The specification allows 192 to 256. It sizes the
+scheduler's destination table (five flops a destination), its pickers and
+the slices' pending-notice and flag vectors, which are most of the cells that
+move with it. Throughput does not depend on it. At 256 the scheduler came to
+75% over its estimate, because its table flops alone, each with the inverter
+that the library's inverted-output scan flop needs, take about 10,000 cells.
+At 192 the levels lie nearest their estimates in total, and the scheduler is
+still 43% over its estimate while the slice and the top are under theirs. The
+design is neither padded nor cut to reach the estimates. Two banks of 128
 words hold 256 local IDs, so no value in the range needs another SRAM.
+
+With four slices the block holds about 96,000 synthesized cells of its own
+and twenty SRAMs.
 
 Clocks, resets and modes
 ------------------------
