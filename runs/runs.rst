@@ -101,6 +101,17 @@ and wires are estimated from placement. Area is standard-cell area.
      - not run
      - 2,110 of its own
 
+   * - R006
+     - a78ed97
+     - ccu_slice
+     - whole sign-off of the routed slice, second run
+     - +64.5
+     - 0
+     - +14.3 (FF)
+     - 0
+     - 1 (V0.M1.AUX.3)
+     - 2,870
+
 Records
 -------
 
@@ -109,3 +120,4 @@ Records
 * R003_flat_timing.rst: flat timing across the levels at placement.
 * R004_slice_signoff.rst: first whole sign-off of the routed slice.
 * R005_sched_top_timing.rst: timing checks of the routed scheduler and top.
+* R006_slice_signoff.rst: second whole sign-off of the routed slice.
