@@ -112,6 +112,17 @@ and wires are estimated from placement. Area is standard-cell area.
      - 1 (V0.M1.AUX.3)
      - 2,870
 
+   * - R007
+     - 5ade248
+     - ccu_sched
+     - whole sign-off, interrupted before its last checks
+     - +40.1 (R005)
+     - 0
+     - +15.9 (FF, R005)
+     - 0
+     - not finished
+     - 4,695
+
 Records
 -------
 
@@ -121,3 +132,4 @@ Records
 * R004_slice_signoff.rst: first whole sign-off of the routed slice.
 * R005_sched_top_timing.rst: timing checks of the routed scheduler and top.
 * R006_slice_signoff.rst: second whole sign-off of the routed slice.
+* R007_sched_signoff.rst: first whole sign-off of the routed scheduler, interrupted.
