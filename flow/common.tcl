@@ -71,6 +71,41 @@ proc load_tree_stage {name} {
   }
 }
 
+# Hold the nets between the signal ports and their buffers during timing
+# repair. Setup repair otherwise removes a port buffer where that shortens a
+# path (the top's core_rst_n lost its buffer after the clock tree), and every
+# switching port needs one. Clock ports keep their own pad buffers from the
+# tree.
+proc port_nets {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
+    lappend nets [$net getName]
+  }
+  return $nets
+}
+
+proc hold_port_buffers {} {
+  set ::held_port_nets [port_nets]
+  if {[llength $::held_port_nets]} {
+    set_dont_touch [get_nets $::held_port_nets]
+  }
+  puts "check: [llength $::held_port_nets] port nets held during repair"
+}
+
+proc release_port_buffers {} {
+  if {[llength $::held_port_nets]} {
+    unset_dont_touch [get_nets $::held_port_nets]
+  }
+}
+
 proc save_stage {name} {
   write_db $::results/$name.odb
   write_def $::results/$name.def

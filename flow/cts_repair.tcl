@@ -11,8 +11,10 @@ repair_design
 report_stage 4_2_cts_before
 
 # Repair setup, then hold at both corners
+hold_port_buffers
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+release_port_buffers
 
 # Legalize
 detailed_placement

@@ -8,8 +8,10 @@ estimate_parasitics -global_routing
 # Repair on the routed wires, then route again what moved
 global_route -start_incremental
 repair_design
+hold_port_buffers
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+release_port_buffers
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/5_2_congestion.rpt
