@@ -38,6 +38,16 @@ FAST_MACRO_LIBS := build/macros/fakeregfile_128x64_fast.lib
 build/macros/%_fast.lib: $(LIB_DIR)/%.lib
 	mkdir -p $(@D)
 	sed '1s/^library *( *$* *)/library($*_fast)/' $< > $@
+# The SRAM's typical view for the power and drop analysis of sign-off: the
+# kit's view without internal power and leakage, since the analysis adds the
+# requirements' 2 mW to each macro
+SRAM_POWER_VIEW := build/macros/fakeregfile_128x64_power.lib
+$(SRAM_POWER_VIEW): $(LIB_DIR)/fakeregfile_128x64.lib scripts/sram_power_view.py
+	mkdir -p $(@D)
+	python3 scripts/sram_power_view.py $< $@
+.PHONY: signoff_inputs
+signoff_inputs: $(SRAM_POWER_VIEW)
+
 CELL_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
              $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
              $(LEF_DIR)/fakeregfile_128x64.lef
@@ -201,7 +211,7 @@ handoff:
 	$(MAKE) --no-print-directory gds views image LEVEL=ccu_sched
 	$(MAKE) --no-print-directory gds image LEVEL=grebe_ccu
 
-signoff: handoff
+signoff: handoff signoff_inputs
 	$(MAKE) --no-print-directory signoff_scripts
 	status=0; for level in ccu_slice ccu_sched grebe_ccu; do \
 	  signoff run signoff/$$level.toml -j 8 || status=1; \

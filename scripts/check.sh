@@ -42,8 +42,9 @@ signoff_step() {
 
 mkdir -p build/ci
 
-# Locked limits
+# Locked limits, and the SRAM view that the configurations name
 step lock signoff lock
+step "signoff-inputs" make --no-print-directory signoff_inputs
 
 # Bench at every level, with mutants, in the background
 # The three runs draw their mutants from different RTL, so they run side by

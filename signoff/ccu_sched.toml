@@ -6,9 +6,13 @@ synth = "build/ccu_sched/1_synth.v"
 def = "build/ccu_sched/final/ccu_sched.def"
 gds = "build/ccu_sched/final/ccu_sched.gds"
 
+# The SRAM's typical view for power is a build-time copy without internal
+# power and leakage, so that the drop analysis counts the requirements' 2 mW a
+# macro once (make signoff_inputs; see the review table, R12).
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "build/macros/fakeregfile_128x64_power.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 
 [[mode]]
 name = "func"
