@@ -40,11 +40,55 @@ $(FLAT_REPORT): $(foreach level,$(FLAT_LEVELS),$(FLAT)/$(level).v $(FLAT)/$(leve
 	@mkdir -p $(FLAT)/logs
 	@echo "flat timing: $(FLAT_TOP) with $(PARTITIONS)"
 	@rm -f $@
-	@FLAT_STEP=time FLAT_DIR=$(FLAT) FLAT_TOP=$(FLAT_TOP) FLAT_PARTITIONS="$(PARTITIONS)" FLAT_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" \
+	@FLAT_STEP=time FLAT_SOURCE=placed FLAT_CORNER=slow FLAT_DIR=$(FLAT) FLAT_TOP=$(FLAT_TOP) FLAT_PARTITIONS="$(PARTITIONS)" FLAT_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" \
 	  FLAT_SDC=$(FLAT_SDC) FLAT_REPORT=$@ SIGNOFF_MODE=func THREADS=$(CHECK_THREADS) STAGE_HOOK=$(CURDIR)/$(FLAT_TIMING_HOOK) \
 	  /usr/bin/time -f "flat timing: %e s" $(FLAT_TIMING_CMD) scripts/flat_timing.tcl > $(FLAT)/logs/flat_timing.log 2>&1 \
 	  || (tail -30 $(FLAT)/logs/flat_timing.log; exit 1)
 	@tail -1 $(FLAT)/logs/flat_timing.log
+
+# Flat timing of the routed levels
+# Each level's final netlist is read with its extracted wires, the
+# partitions' at every instance, in both modes and one corner a session.
+# Setup is judged at the slow corner, hold at the slow and fast corners, and
+# every figure must be at least 0.
+FLAT_ROUTED_RUNS := func_slow func_fast shift_slow shift_fast
+FLAT_ROUTED_REPORTS := $(foreach run,$(FLAT_ROUTED_RUNS),$(FLAT)/routed_$(run).rpt)
+FLAT_ROUTED_INPUTS := $(foreach level,$(FLAT_LEVELS),build/$(level)/final/$(level).v \
+  $(foreach corner,slow fast,build/$(level)/final/$(level)_$(corner).spef))
+flat_lib_of = $(if $(filter fast,$(1)),$(FAST_CELL_LIBS) $(FAST_MACRO_LIBS),$(CELL_LIBS) $(MACRO_LIBS))
+
+.PHONY: flat_timing_routed
+flat_timing_routed: $(FLAT_ROUTED_REPORTS)
+	python3 scripts/flat_judge.py $(FLAT_ROUTED_REPORTS)
+
+$(FLAT)/routed_%.rpt: $(FLAT_ROUTED_INPUTS) $(FAST_MACRO_LIBS) scripts/flat_timing.tcl $(FLAT_SDC) $(FLAT_TIMING_HOOK)
+	@mkdir -p $(FLAT)/logs
+	@echo "flat timing: routed $(FLAT_TOP), $(subst _, mode at the ,$*) corner"
+	@rm -f $@
+	@FLAT_STEP=time FLAT_SOURCE=routed FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_BUILD=build FLAT_DIR=$(FLAT) \
+	  FLAT_TOP=$(FLAT_TOP) FLAT_PARTITIONS="$(PARTITIONS)" FLAT_LIBS="$(call flat_lib_of,$(word 2,$(subst _, ,$*)))" \
+	  FLAT_SDC=$(FLAT_SDC) FLAT_REPORT=$@ SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) THREADS=$(CHECK_THREADS) \
+	  STAGE_HOOK=$(CURDIR)/$(FLAT_TIMING_HOOK) \
+	  /usr/bin/time -f "flat timing: %e s" $(FLAT_TIMING_CMD) scripts/flat_timing.tcl > $(FLAT)/logs/routed_$*.log 2>&1 \
+	  || (tail -30 $(FLAT)/logs/routed_$*.log; exit 1)
+	@tail -1 $(FLAT)/logs/routed_$*.log
+
+# Clock arrivals at the registers on port paths of each level
+# One session a corner, on the final layout with its extracted wires
+CLOCK_REPORT_DIR := build/clock_report
+.PHONY: clock_report clock_report_level
+clock_report:
+	@for level in $(PARTITIONS) $(FLAT_TOP); do $(MAKE) --no-print-directory clock_report_level LEVEL=$$level || exit 1; done
+
+clock_report_level: $(foreach corner,slow fast,$(CLOCK_REPORT_DIR)/$(LEVEL)_$(corner).rpt)
+
+$(CLOCK_REPORT_DIR)/$(LEVEL)_%.rpt: $(BUILD)/6_1_finish.odb $(FINAL)/$(LEVEL)_%.spef scripts/clock_report.tcl scripts/clock_arrivals.tcl $(COMMON)
+	@mkdir -p $(@D)/logs
+	@echo "clock report: $(LEVEL), $* corner"
+	@rm -f $@
+	@$(LAYOUT_ENV) STAGE_HOOK= CORNERS=$* THREADS=$(CHECK_THREADS) CLOCK_REPORT=$@ \
+	  $(PNR_CMD) scripts/clock_report.tcl > $(@D)/logs/$(LEVEL)_$*.log 2>&1 || (tail -20 $(@D)/logs/$(LEVEL)_$*.log; exit 1)
+	@test -s $@
 
 # Equivalence of the level's last netlist with its RTL
 equiv: $(EQUIV_DIR)/equiv.rpt

@@ -34,8 +34,10 @@ if {[info exists ::env(STAGE_HOOK)] && $::env(STAGE_HOOK) ne ""} {
   source $::env(STAGE_HOOK)
 }
 
-# Read the slow corner
+# Read one corner
 set_thread_count $::env(THREADS)
+set corner $::env(FLAT_CORNER)
+set source $::env(FLAT_SOURCE)
 foreach lib $::env(FLAT_LIBS) {
   read_liberty $lib
 }
@@ -43,8 +45,20 @@ foreach lib $::env(FLAT_LIBS) {
 # Link the top with the partitions as modules, not as their timing views
 set top $::env(FLAT_TOP)
 set partitions $::env(FLAT_PARTITIONS)
+# Placed levels come from the export above, routed ones from their final
+# netlists and the extracted wires of this corner.
+proc level_file {level kind} {
+  if {$::source eq "placed"} {
+    return $::flat_dir/$level.$kind
+  }
+  set final $::env(FLAT_BUILD)/$level/final
+  if {$kind eq "v"} {
+    return $final/$level.v
+  }
+  return $final/${level}_$::corner.spef
+}
 foreach level [concat $partitions $top] {
-  read_verilog $flat_dir/$level.v
+  read_verilog [level_file $level v]
 }
 if {![link_design -no_black_boxes $top]} {
   error "flat: $top does not link from the netlists and Liberty read"
@@ -60,14 +74,20 @@ foreach partition $partitions {
   }
   foreach copy $copies {
     set name [get_full_name $copy]
-    read_spef -path $name $flat_dir/$partition.spef
+    read_spef -path $name [level_file $partition spef]
     dict set instances $name $partition
   }
 }
-read_spef $flat_dir/$top.spef
+read_spef [level_file $top spef]
 puts "flat: parasitics read for [dict keys $instances] and the top"
 
 # Read the top's constraints in the mode that SIGNOFF_MODE names
+# On the routed levels the port budgets then count from the mean clock
+# arrival at every register of the flat design, as they do from the top's own
+# registers in sign-off.
+if {$source eq "routed"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(FLAT_SDC)
 
 # Check the parasitics
@@ -154,6 +174,20 @@ proc path_table {ends} {
   join $lines \n
 }
 
+# Time the clock arrivals at the registers on port and partition paths
+# Registers inside a partition count when a data pin of the partition
+# reaches them or they reach one, so the table shows how the top's tree
+# balances the partitions against the top's own registers.
+source [file dirname [info script]]/clock_arrivals.tcl
+set partition_pins {}
+foreach pin [get_pins [lmap name [dict keys $instances] { string cat $name /* }]] {
+  if {[lindex [split [get_full_name $pin] /] end] in {core_clk ring_clk scan_en test_mode}} continue
+  lappend partition_pins $pin
+}
+set arrival_pins [port_path_clock_pins [concat [data_ports input] $partition_pins] [concat [data_ports output] $partition_pins]]
+set arrival_lines [clock_arrival_table $arrival_pins block_of]
+puts "flat: clock arrivals at [llength $arrival_pins] registers on port and partition paths"
+
 # Sum up setup and hold
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
@@ -217,10 +251,17 @@ puts $report $summary
 puts $report [format "flat hold WNS %.1f TNS %.1f" $hold_wns $hold_tns]
 puts $report ""
 puts $report "Top $top with [join [lmap {name partition} $instances { string cat $name " (" $partition ")" }] {, }]"
-puts $report "Netlists and parasitics estimated from placement, in $flat_dir"
+if {$source eq "placed"} {
+  puts $report "Netlists and parasitics estimated from placement, in $flat_dir"
+} else {
+  puts $report "Final netlists and extracted parasitics of the $corner corner, in $::env(FLAT_BUILD)/LEVEL/final"
+}
 puts $report "Corner: [join $::env(FLAT_LIBS) {, }]"
 puts $report "Constraints: $::env(FLAT_SDC), mode $::env(SIGNOFF_MODE), clocks $clocking"
-puts $report "Times in ps; hold is at the slow corner"
+puts $report "Times in ps, setup and hold at the $corner corner"
+puts $report ""
+puts $report "== Clock arrivals at the registers on port and partition paths, by level ($clocking clocks)"
+puts $report $arrival_lines
 puts $report ""
 puts $report "== Worst setup slack by crossing (worst path to each endpoint through a partition pin)"
 puts $report [join $crossing_lines \n]
@@ -245,7 +286,7 @@ with_output_to_variable paths { report_checks -path_delay max -group_path_count 
 puts $report "== The 20 worst setup paths of each group in full"
 puts $report $paths
 with_output_to_variable paths { report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack -digits 1 }
-puts $report "== The worst hold paths at the slow corner"
+puts $report "== The worst hold paths at the $corner corner"
 puts $report $paths
 close $report
 puts "flat: wrote $::env(FLAT_REPORT)"

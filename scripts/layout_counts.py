@@ -139,6 +139,13 @@ def main():
     print(f"layout_counts: {args.level}: core {core:.1f} um2; synthesized cells {synth_cells:.1f} um2 with scan flops, "
           f"macros {synth_blocks:.1f} um2; placed cells and taps {placed_cells:.1f} um2 "
           f"({100 * (placed_cells / synth_cells - 1):+.1f}%)")
+    if design["die"]:
+        x0, y0, x1, y1 = design["die"]
+        print(f"layout_counts: {args.level}: die {(x1 - x0) / dbu:.3f} x {(y1 - y0) / dbu:.3f} um, "
+              f"{(x1 - x0) * (y1 - y0) / dbu / dbu:.1f} um2")
+    if args.utilization is not None:
+        print(f"layout_counts: {args.level}: core area at the {100 * args.utilization:.0f}% target from the "
+              f"synthesized area: {(synth_cells + synth_blocks) / args.utilization:.1f} um2")
     if args.utilization is None:
         print(f"layout_counts: {args.level}: utilization {100 * outline:.1f}% synthesized, {100 * placed:.1f}% placed (no target)")
     else:
