@@ -34,11 +34,15 @@ source $platform/openRoad/make_tracks.tcl
 
 # Place the SRAMs in columns from the north edge of the core
 # A column takes the SRAMs that match its pattern and are not placed yet, up
-# to its count where it gives one. The origin sits on a multiple of 2.16 um in
-# y, so that rows and the SRAM's M4 pins both fall on their tracks.
+# to its count where it gives one, in R0 (pins on the west edge) or MY (pins
+# on the east edge). The origin sits on a multiple of 2.16 um in y, so that
+# rows and the SRAM's M4 pins both fall on their tracks.
 set core_top [expr {$core_margin + $core_height}]
 foreach column $macro_columns {
-  lassign $column pattern share count
+  lassign $column pattern share count orient
+  if {$orient eq ""} {
+    set orient R0
+  }
   set x [expr {round(($core_margin + $share * $core_width) / 0.432) * 0.432}]
   set top [expr {$core_top - $macro_halo}]
   set members {}
@@ -55,7 +59,7 @@ foreach column $macro_columns {
     set inst [$block findInst $name]
     set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
     set y [expr {floor(($top - $height) / 2.16) * 2.16}]
-    place_macro -macro_name $name -location [list $x $y] -orientation R0
+    place_macro -macro_name $name -location [list $x $y] -orientation $orient
     set top [expr {$y - 2 * $macro_halo}]
   }
 }
@@ -67,7 +71,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Keep cells out of each halo, and keep the pin channel west of each SRAM for buffers only
+# Keep cells out of each halo, and keep the pin channel of each SRAM for buffers only
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
@@ -75,7 +79,12 @@ foreach inst [$block getInsts] {
   set channel [expr {round($macro_channel * $dbu)}]
   odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
     [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
-  set soft [odb::dbBlockage_create $block [expr {[$box xMin] - $halo - $channel}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMin] - $halo}] [expr {[$box yMax] + $halo}]]
+  if {[$inst getOrient] eq "MY"} {
+    set soft [odb::dbBlockage_create $block [expr {[$box xMax] + $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo + $channel}] [expr {[$box yMax] + $halo}]]
+  } else {
+    set soft [odb::dbBlockage_create $block [expr {[$box xMin] - $halo - $channel}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMin] - $halo}] [expr {[$box yMax] + $halo}]]
+  }
   $soft setSoft
 }

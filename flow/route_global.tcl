@@ -8,8 +8,9 @@ load_tree_stage 4_2_cts_repair
 # same track. A via dropped onto such a pin needs metal that reaches the bar,
 # and the router otherwise runs nets that feed two stacked SRAMs down the pin
 # column on M5 and drops onto both. The pins are left to wires that come in
-# on M4 from the west. Each keep-out stops short of the M5 supply straps, whose
-# own spacing keeps wires and vias off the pins where they pass close by.
+# on M4 from the side that they face. Each keep-out stops short of the M5
+# supply straps, whose own spacing keeps wires and vias off the pins where
+# they pass close by.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set spacing [expr {round($sram_keepout_spacing * $dbu)}]
@@ -25,18 +26,21 @@ foreach net {VDD VSS} {
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $sram_masters} continue
-  if {[$inst getOrient] ne "R0"} {
-    error "route: [$inst getName] is not in R0, so its pins are not on its west edge"
-  }
   set box [$inst getBBox]
+  switch [$inst getOrient] {
+    R0 { set edge [$box xMin] ; set outward -1 }
+    MY { set edge [$box xMax] ; set outward 1 }
+    default { error "route: [$inst getName] is in [$inst getOrient], so its pin edge is unknown" }
+  }
   dict for {layer reach} $sram_pin_keepout {
     lassign $reach outside inside
-    set left [expr {[$box xMin] - round($outside * $dbu)}]
-    set right [expr {[$box xMin] + round($inside * $dbu)}]
+    set ends [list [expr {$edge + $outward * round($outside * $dbu)}] [expr {$edge - $outward * round($inside * $dbu)}]]
+    set left [tcl::mathfunc::min {*}$ends]
+    set right [tcl::mathfunc::max {*}$ends]
     foreach strap $straps {
       lassign $strap x0 y0 x1 y1
       if {$y1 <= [$box yMin] || $y0 >= [$box yMax] || $x1 + $spacing <= $left || $x0 - $spacing >= $right} continue
-      if {$x1 <= [$box xMin]} {
+      if {$x1 <= $edge} {
         set left [expr {max($left, $x1 + $spacing)}]
       } else {
         set right [expr {min($right, $x0 - $spacing)}]

@@ -5,11 +5,15 @@ set utilization 0.50
 set place_density 0.70
 
 # SRAM columns
-# The four calendar banks stand in two columns of two, each SRAM in R0 with its
-# pins on the west edge toward the insert and drain logic.
+# The four calendar banks stand in two columns of two with their pin edges
+# facing each other, so that the insert and drain logic that all four share
+# sits between them. The west column is mirrored (MY, pins on the east edge).
+# With both columns in R0 that logic sat west of the first column, and the
+# second column's buses crossed under the first, which overflowed global
+# routing there.
 set macro_columns {
-  {*u_calendar* 0.35 2}
-  {*u_calendar* 0.62 2}
+  {*u_calendar* 0.25 2 MY}
+  {*u_calendar* 0.62 2 R0}
 }
 
 # Pins by edge
