@@ -238,7 +238,13 @@ edge. The scheduler has its slice buses on its south edge, the packer
 interface on its east edge facing the die's east pins, ``ring_in_*`` on its
 west edge and ``ring_out_*`` on its north edge. Inside each partition the
 SRAMs stand with their pin edge toward the pipeline that uses them, with a
-channel in front of the pins for access.
+channel in front of the pins for access. The slice's SRAMs are placed R0,
+with their pins on the west edge. The scheduler's four calendar banks stand
+in two columns whose pin edges face each other: the west column is mirrored
+(MY) and the east column is R0, so the insert and drain logic that all four
+banks share sits between them. With both columns in R0 that logic settled
+west of the first column, and the second column's buses crossed under the
+first, where global routing overflowed.
 
 .. list-table:: Pins by edge
    :header-rows: 1

@@ -86,7 +86,7 @@ $(CLOCK_REPORT_DIR)/$(LEVEL)_%.rpt: $(BUILD)/6_1_finish.odb $(FINAL)/$(LEVEL)_%.
 	@mkdir -p $(@D)/logs
 	@echo "clock report: $(LEVEL), $* corner"
 	@rm -f $@
-	@$(LAYOUT_ENV) STAGE_HOOK= CORNERS=$* THREADS=$(CHECK_THREADS) CLOCK_REPORT=$@ \
+	@$(LAYOUT_ENV) STAGE_HOOK= CORNERS=$* THREADS=$(CHECK_THREADS) CLOCK_REPORT=$@ CLOCK_REPORT_SKIP="$(BLACKBOXES)" \
 	  $(PNR_CMD) scripts/clock_report.tcl > $(@D)/logs/$(LEVEL)_$*.log 2>&1 || (tail -20 $(@D)/logs/$(LEVEL)_$*.log; exit 1)
 	@test -s $@
 

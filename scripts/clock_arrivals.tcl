@@ -21,8 +21,9 @@ proc data_ports {direction} {
 
 # Clock pins of the registers and SRAMs that the pins in from reach, and of
 # those that reach the pins in to. Clock gates are no sinks of the tree and
-# are left out.
-proc port_path_clock_pins {from to} {
+# are left out, as are the cells named in skip (hardened partitions, whose
+# clock pin is no register).
+proc port_path_clock_pins {from to {skip {}}} {
   set registers {}
   if {[llength $from]} {
     set registers [get_fanout -flat -only_cells -endpoints_only -from $from]
@@ -34,7 +35,7 @@ proc port_path_clock_pins {from to} {
   foreach cell $registers {
     if {[get_full_name $cell] eq ""} continue
     set master [get_lib_cells -quiet -of_objects $cell]
-    if {![llength $master] || [get_property $master is_clock_gate]} continue
+    if {![llength $master] || [get_property $master is_clock_gate] || [get_name $master] in $skip} continue
     foreach pin [get_pins -quiet -of_objects $cell -filter "is_clock"] {
       dict set pins [get_full_name $pin] $pin
     }

@@ -11,7 +11,7 @@ read_spef $::env(FINAL_DIR)/${level}_$corner.spef
 set_propagated_clock [all_clocks]
 
 # Tabulate the registers on port paths
-set pins [port_path_clock_pins [data_ports input] [data_ports output]]
+set pins [port_path_clock_pins [data_ports input] [data_ports output] $::env(CLOCK_REPORT_SKIP)]
 proc level_group {name} {
   return $::level
 }
