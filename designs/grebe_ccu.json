@@ -76,7 +76,8 @@
       "+test=credits",
       "+test=ring",
       "+test=slot_cycles",
-      "+test=records"
+      "+test=records",
+      "+test=bursts"
     ]
   },
   "spec": "doc/interface.rst",

@@ -32,7 +32,7 @@ Plan review
      - Grant and due notices had no flow control. Sixteen busy destinations in one slice send it a notice every cycle, and once its scheduler credits run out the rate pipeline stops, a notice queue overflows and a token is lost. Records for that slice starve as well.
      - serious
      - The slice keeps one pending bit per destination and kind, and its rate pipeline takes notices and records in turn. Each window bank has its own pipeline. The plan states the per-slice load that full rate assumes.
-     - ``test=one_slice``
+     - ``test=one_slice``, ``test=bursts``
    * - R4
      - A reset of one domain clears only one toggle of a ring node's handshake. A core reset alone makes the node perform a held write a second time, and a ring reset alone makes the core perform whatever the holding register contains.
      - serious
@@ -94,7 +94,7 @@ Second review of the plan
      - A destination with two entries in one slot, a stale one and its newest, lost its token when the drain handled the two one at a time against the same stale count.
      - serious
      - The drain counts all entries of a destination in the slot together as one drain of ``k`` entries.
-     - ``test=collisions``
+     - ``test=collisions``, ``test=bursts``
    * - S2
      - The credit counters were loaded at reset, when every ``INIT_CREDIT`` register still holds its reset value, so a programmed initial credit never reached them.
      - serious

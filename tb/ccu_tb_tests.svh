@@ -560,6 +560,8 @@
     longint marks;
     longint acks;
     longint slack;
+    longint fewest;
+    longint most;
     int     idle;
 
     foreach (dests[i]) counts_before.push_back(grant_count[dests[i]]);
@@ -598,8 +600,15 @@
       bench_fail($sformatf("%s: %0d acknowledgments against %0d grants in %0d cycles", phase, acks, grants, cycles));
 
     // no destination starves
-    idle = 0;
-    foreach (dests[i]) if (grant_count[dests[i]] == counts_before[i]) idle++;
+    idle   = 0;
+    fewest = grants;
+    most   = 0;
+    foreach (dests[i]) begin
+      if (grant_count[dests[i]] == counts_before[i]) idle++;
+      fewest = min2(fewest, grant_count[dests[i]] - counts_before[i]);
+      most   = max2(most, grant_count[dests[i]] - counts_before[i]);
+    end
+    note($sformatf("%s: %0d to %0d grants a destination", phase, fewest, most));
     if (idle > 0) bench_fail($sformatf("%s: %0d destinations were never granted in %0d cycles", phase, idle, cycles));
   endtask
 
@@ -1478,6 +1487,7 @@
     int     slowest[$];
     int     slowest_rates[$];
     int     slowest_limits[$];
+    int     far[$];
     settings = '{2, 4, 8, 1};
 
     power_on(2.5);
@@ -1535,6 +1545,18 @@
     foreach (slowest_limits[i]) slowest_limits[i] = 0;
     enable_list(slowest, slowest_rates, slowest_limits);
 
+    // lowest rate at eight cycles a slot, each grant served in the slot of its
+    // departure, so the next entry goes 509 or 510 slots past the drain
+    // pointer, into a wheel slot that the drain has just left
+    set_slot_cycles(8);
+    far.delete();
+    for (int k = 0; k < 8; k++) begin
+      far.push_back(dest_of(k % SLICES, 60 + k));
+      enable_dest(far[k], RATE_MIN, 65536);
+    end
+    foreach (far[i]) wait_grant_count(far[i], 3, 2 * 512 * 8 + 2000);
+    foreach (far[i]) enable_dest(far[i], RATE_MIN, 0);
+
     // heavy load at four cycles a slot
     set_slot_cycles(4);
     for (int s = 0; s < SLICES; s++)
@@ -1578,6 +1600,9 @@
     bit     marks[6];
     logic [63:0] word;
     logic [3:0]  flags;
+    int     ladder[$];
+    int     ladder_rates[$];
+    int     ladder_limits[$];
 
     power_on(2.5);
     configure_slice(0, 0, 11, 1023);
@@ -1715,5 +1740,328 @@
     if (grant_count[eighth] != previous + 1) bench_fail("a destination enabled again without a token got no new token");
     audit_dest(eighth);
 
+    // gaps of the lowest rates, whose reciprocals are the longest, in every slice
+    ladder.delete();
+    ladder_rates.delete();
+    ladder_limits.delete();
+    for (int s = 0; s < SLICES; s++)
+      for (int rate = RATE_MIN; rate <= 40; rate++) begin
+        ladder.push_back(dest_of(s, 100 + rate - RATE_MIN));
+        ladder_rates.push_back(rate);
+        ladder_limits.push_back(FLIT_BYTES);
+      end
+    ring_period = 0.7;
+    enable_list(ladder, ladder_rates, ladder_limits);
+    audit_list(ladder);
+    ring_period = 2.5;
+
+    final_checks(audit);
+  endtask
+
+  // Grant and acknowledgment bursts
+
+  // Wait until the model holds every destination of the list as due, with
+  // its last notice long served, so each is eligible in the table
+  task automatic wait_due(input int dests[$], input int margin);
+    int     waited;
+    bit     due;
+    longint ready_at;
+    waited = 0;
+    due    = 0;
+    while (!due && waited < 4000) begin
+      due = 1;
+      foreach (dests[i]) begin
+        ready_at = model.cycle_of_slot(floor_div(model.departure_high[dests[i]], 16) + 2) + margin;
+        if (ready_at < last_grant_cycle[dests[i]] + 2 * margin) ready_at = last_grant_cycle[dests[i]] + 2 * margin;
+        if (!model.departure_known[dests[i]] || ready_at > cycle) due = 0;
+      end
+      if (!due) begin
+        @(core_tick);
+        waited++;
+      end
+    end
+    if (!due) bench_fail("the destinations of a burst did not come due");
+  endtask
+
+  // Return one credit a cycle to a channel that has none while its
+  // destinations wait, eligible with open windows. Each returned credit must
+  // give a grant in the cycle it allows one, so the grants come one a cycle
+  // and each destination is granted once.
+  task automatic grant_burst(input int vc, input int dests[$]);
+    int     waited;
+    longint first;
+    longint last;
+    if (credit_model[vc] != 0) bench_fail($sformatf("VC %0d holds %0d credits before its burst", vc, credit_model[vc]));
+    foreach (dests[i]) burst_member[dests[i]] = 1;
+    burst_waiting     = dests.size();
+    burst_channel     = vc;
+    forced_pulses[vc] = dests.size();
+    waited = 0;
+    while (burst_waiting > 0 && waited < dests.size() + 40) begin
+      @(core_tick);
+      waited++;
+    end
+    if (burst_waiting > 0)
+      bench_fail($sformatf("VC %0d: %0d of %0d waiting destinations not granted in its burst", vc, burst_waiting,
+                           dests.size()));
+    first = FAR;
+    last  = -FAR;
+    foreach (dests[i]) begin
+      burst_member[dests[i]] = 0;
+      first = min2(first, last_grant_cycle[dests[i]]);
+      last  = max2(last, last_grant_cycle[dests[i]]);
+    end
+    burst_channel = -1;
+    burst_waiting = 0;
+    note($sformatf("VC %0d: %0d destinations granted in cycles %0d to %0d", vc, dests.size(), first, last));
+    if (last - first != dests.size() - 1)
+      bench_fail($sformatf("VC %0d: %0d grants took %0d cycles, expected one a cycle", vc, dests.size(), last - first + 1));
+  endtask
+
+  // Give one credit for each destination of the list and wait until each is granted once
+  task automatic grant_each(input int dests[$], input longint counts[$]);
+    foreach (dests[i]) forced_pulses[dests[i] & 7]++;
+    foreach (dests[i]) wait_grant_count(dests[i], counts[i] + 1, 1500);
+  endtask
+
+  // Many window updates of one slice at once. Acknowledgments reopen the
+  // closed windows of bank 0, whose channels have no credits, while grants in
+  // bank 1 close windows. Enables of new destinations in bank 1 go in between
+  // those grants, and each opens a window too. Every window opened must then
+  // be granted once.
+  task automatic window_queue_burst(input int slice, input int rounds, inout int audit[$]);
+    int     opened[$];
+    int     closing[$];
+    int     everyone[$];
+    int     rates[$];
+    int     limits[$];
+    int     fresh[$];
+    int     added[$];
+    longint counts[$];
+    longint closing_counts[$];
+    longint number;
+    longint first;
+    int     id;
+    for (int local_id = 72; local_id < 128; local_id++) begin
+      if ((local_id & 1) == 0 && opened.size() < 24) opened.push_back(slice * 256 + local_id);
+      if ((local_id & 7) == 1 || (local_id & 7) == 3) closing.push_back(slice * 256 + local_id);
+    end
+    for (int local_id = 129; local_id < DESTS_PER_SLICE; local_id += 2)
+      if (((local_id & 7) == 5 || (local_id & 7) == 7) && !model.ever_enabled[slice * 256 + local_id])
+        fresh.push_back(slice * 256 + local_id);
+    everyone = {opened, closing};
+    foreach (everyone[i]) begin
+      rates.push_back(4095);
+      limits.push_back(int'(model.inflight[everyone[i]]) + FLIT_BYTES);
+    end
+    audit.push_back(opened[0]);
+    audit.push_back(closing[closing.size() - 1]);
+    enable_list(everyone, rates, limits);
+
+    // close the windows of bank 0 with one grant each
+    counts.delete();
+    foreach (opened[i]) counts.push_back(grant_count[opened[i]]);
+    wait_due(opened, 40);
+    grant_each(opened, counts);
+
+    for (int round = 0; round < rounds; round++) begin
+      wait_due(everyone, 40);
+      closing_counts.delete();
+      foreach (closing[i]) closing_counts.push_back(grant_count[closing[i]]);
+      first = cycle;
+      added.delete();
+      burst_jobs = 2;
+      fork
+        begin
+          int     ack_id;
+          longint ack_number;
+          foreach (opened[i]) push_ack(opened[i], FLIT_BYTES, 0, 1, ack_id);
+          wait_ack(ack_id, ack_number);
+          burst_jobs--;
+        end
+        begin
+          // two grants in every three cycles
+          foreach (closing[i]) begin
+            forced_pulses[closing[i] & 7]++;
+            wait_cycles((i % 2) ? 2 : 1);
+          end
+          burst_jobs--;
+        end
+        begin
+          wait_cycles(4);
+          while (burst_jobs > 0 && fresh.size() > 0) begin
+            added.push_back(fresh.pop_front());
+            enable_dest(added[added.size() - 1], 4095, FLIT_BYTES);
+          end
+        end
+      join
+      note($sformatf("slice %0d: %0d windows reopened from cycle %0d while %0d closed, %0d destinations enabled meanwhile",
+                     slice, opened.size(), first, closing.size(), added.size()));
+
+      // every window opened is granted once
+      foreach (closing[i]) wait_grant_count(closing[i], closing_counts[i] + 1, 1500);
+      counts.delete();
+      foreach (opened[i]) counts.push_back(grant_count[opened[i]]);
+      grant_each(opened, counts);
+      counts.delete();
+      foreach (added[i]) counts.push_back(0);
+      wait_due(added, 40);
+      grant_each(added, counts);
+
+      // reopen bank 1 for the next round
+      if (round < rounds - 1) begin
+        foreach (closing[i]) push_ack(closing[i], FLIT_BYTES, 0, 1, id);
+        wait_ack(id, number);
+      end
+    end
+  endtask
+
+  // Disable destinations whose tokens wait in the scheduler and retire the
+  // tokens with one credit each
+  task automatic retire_waiting(input int dests[$]);
+    longint counts[$];
+    foreach (dests[i]) counts.push_back(grant_count[dests[i]]);
+    for (int s = 0; s < SLICES; s++) begin
+      automatic int slice = s;
+      config_jobs++;
+      fork
+        begin
+          foreach (dests[i]) if ((dests[i] >> 8) == slice) disable_dest(dests[i]);
+          config_jobs--;
+        end
+      join_none
+    end
+    wait (config_jobs == 0);
+    wait_due(dests, 40);
+    foreach (dests[i]) forced_pulses[dests[i] & 7]++;
+    foreach (dests[i]) wait_grant_count(dests[i], counts[i] + 1, 400);
+  endtask
+
+  // A full calendar slot holding two stale entries of one destination in its
+  // second and fifth places, its newest entry two slots later. Four
+  // destinations of one rate, enabled in one slot, are granted one a cycle,
+  // so their inserts fill the first four places of one slot. Two marked
+  // records then move the second one's departure, the first by 13/16 of a
+  // slot within that slot and the second by 33/16 more.
+  task automatic stale_pair_in_full_slot();
+    int          four[$];
+    int          rates[$];
+    int          limits[$];
+    int          deps[$];
+    int          id;
+    longint      number;
+    longint      granted;
+    logic [63:0] word;
+    logic [3:0]  flags;
+    int          locals[5];
+    bit          aligned;
+    locals = '{184, 176, 160, 144, 128};
+    aligned = 0;
+    configure_slice(1, 0, PERIOD_SHIFT_RESET, DELAY_TARGET_RESET);
+    set_slot_cycles(8);
+    for (int attempt = 0; attempt < 5 && !aligned; attempt++) begin
+      four.delete();
+      rates.delete();
+      limits.delete();
+      for (int s = 0; s < SLICES; s++) begin
+        four.push_back(s * 256 + locals[attempt] + s);
+        rates.push_back(124);
+        limits.push_back(65536);
+      end
+      enable_list(four, rates, limits);
+      deps.delete();
+      foreach (four[i]) begin
+        probe(four[i], 0, word, flags);
+        deps.push_back(int'(word[DEP_LSB +: DEP_W]));
+      end
+      aligned = (deps[0] == deps[1]) && (deps[0] == deps[2]) && (deps[0] == deps[3]);
+      note($sformatf("four destinations enabled with departures %0d, %0d, %0d and %0d", deps[0], deps[1], deps[2], deps[3]));
+      if (!aligned) retire_waiting(four);
+    end
+    if (!aligned) begin
+      bench_fail("no four destinations could be enabled in one slot");
+      set_slot_cycles(2);
+      return;
+    end
+
+    // grant them in the order of slices 0, 1, 2 and 3, one a cycle
+    wait_due(four, 40);
+    for (int s = 0; s < SLICES; s++) begin
+      forced_pulses[four[s] & 7] = 1;
+      wait_cycles(1);
+    end
+    wait_grant(four[3], -FAR, 100, granted);
+    for (int s = 1; s < SLICES; s++)
+      if (last_grant_cycle[four[s]] != last_grant_cycle[four[s - 1]] + 1)
+        bench_fail($sformatf("destination 0x%03x granted in cycle %0d, expected one cycle after 0x%03x in cycle %0d",
+                             four[s], last_grant_cycle[four[s]], four[s - 1], last_grant_cycle[four[s - 1]]));
+    granted = last_grant_cycle[four[1]];
+    push_mark(four[1], 100, 1, granted + 8, 1, id);
+    push_mark(four[1], 100, 1, granted + 24, 1, id);
+    wait_mark(id, number);
+
+    // the shared slot leaves the destination waiting for its newest entry
+    wait_until_cycle(model.cycle_of_slot(floor_div(model.departure_high[four[1]], 16) + 4));
+    reg_check(NODE_SCHEDULER, SCHED_STATUS, 0, "scheduler STATUS after two stale entries in a full slot");
+    audit_dest(four[1]);
+    retire_waiting(four);
+    configure_slice(1, AI_STEP_RESET, PERIOD_SHIFT_RESET, DELAY_TARGET_RESET);
+    set_slot_cycles(2);
+  endtask
+
+  task automatic test_bursts();
+    int layout_slice[7];
+    int layout_group[7];
+    int layout_members[7];
+    int channel[VCS][$];
+    int everyone[$];
+    int rates[$];
+    int limits[$];
+    int audit[$];
+
+    // groups of eight places of each channel's picker, with the places taken
+    layout_slice   = '{0, 1, 2, 3, 0, 2, 3};
+    layout_group   = '{0, 1, 2, 0, 2, 0, 2};
+    layout_members = '{'h03, 'h11, 'h20, 'hc0, 'h08, 'h94, 'h22};
+
+    power_on(2.5);
+    for (int v = 0; v < VCS; v++) set_init_credit(v, 0);
+    ring_period = 0.7;
+    packer_hold = 1;
+    start_grants();
+    stale_pair_in_full_slot();
+
+    for (int v = 0; v < VCS; v++)
+      foreach (layout_slice[g])
+        for (int m = 0; m < 8; m++)
+          if (layout_members[g][m]) begin
+            channel[v].push_back(layout_slice[g] * 256 + layout_group[g] * 64 + m * 8 + v);
+            everyone.push_back(channel[v][channel[v].size() - 1]);
+            rates.push_back(4095);
+            limits.push_back(65536);
+          end
+    enable_list(everyone, rates, limits);
+    check_credits();
+    note($sformatf("%0d destinations on every channel wait without credits", channel[0].size()));
+
+    // one channel at a time, with the pickers starting from where the last burst left them
+    for (int round = 0; round < 3; round++)
+      for (int v = 0; v < VCS; v++) begin
+        automatic int vc = (v + 3 * round) % VCS;
+        wait_due(channel[vc], 40);
+        grant_burst(vc, channel[vc]);
+      end
+    for (int v = 0; v < VCS; v++) audit.push_back(channel[v][0]);
+    audit_list(audit);
+    check_credits();
+
+    // retire those destinations, then many window updates in each slice
+    retire_waiting(everyone);
+    check_credits();
+    for (int s = SLICES - 1; s >= 0; s--) window_queue_burst(s, 3, audit);
+    check_credits();
+    ring_period = 2.5;
+    packer_hold = 0;
+    quiesce();
     final_checks(audit);
   endtask

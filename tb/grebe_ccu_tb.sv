@@ -230,6 +230,11 @@ module grebe_ccu_tb;
   longint     recovery_expect;
   int         recovery_checked;
 
+  // grant bursts from waiting candidates
+  int         burst_channel;
+  int         burst_waiting;
+  bit         burst_member[DESTS];
+
   // reactive mark on a grant
   int         react_dest;
   int         react_delay;
@@ -246,6 +251,7 @@ module grebe_ccu_tb;
   int         audit_jobs;
   int         config_jobs;
   int         loop_jobs;
+  int         burst_jobs;
   bit         background_on;
   int         background_dropped;
   int         background_served;
@@ -324,6 +330,8 @@ module grebe_ccu_tb;
     recovery_channel    = -1;
     recovery_expect     = -1;
     recovery_checked    = 0;
+    burst_channel       = -1;
+    burst_waiting       = 0;
     react_dest          = -1;
     react_delay         = 0;
     liveness_on         = 1;
@@ -331,6 +339,7 @@ module grebe_ccu_tb;
     audit_jobs          = 0;
     config_jobs         = 0;
     loop_jobs           = 0;
+    burst_jobs          = 0;
     background_on       = 0;
     background_dropped  = 0;
     background_served   = 0;
@@ -377,6 +386,7 @@ module grebe_ccu_tb;
       for (int k = 0; k < RETURN_WHEEL; k++) return_wheel[v][k] = 0;
     end
     for (int d = 0; d < DESTS; d++) begin
+      burst_member[d]        = 0;
       grant_count[d]         = 0;
       last_grant_cycle[d]    = -FAR;
       pending_enable[d]      = 0;
@@ -521,6 +531,10 @@ module grebe_ccu_tb;
       recovery_checked++;
       recovery_expect = -1;
     end
+    if (burst_channel == (dest & 7) && burst_member[dest]) begin
+      burst_member[dest] = 0;
+      burst_waiting--;
+    end
     if (pending_enable[dest]) begin
       model.enable(dest, pending_enable_from[dest], cycle, rate_shadow[slice], limit_shadow[slice]);
       pending_enable[dest] = 0;
@@ -554,6 +568,13 @@ module grebe_ccu_tb;
       pulse_history[0][v] = credit_return[v];
     end
     if (!started) return;
+
+    // a channel with a credit and waiting candidates grants in every cycle
+    if (burst_channel >= 0 && burst_waiting > 0 && credit_model[burst_channel] >= 1 &&
+        !(sample_grant_valid === 1'b1 && int'(sample_grant_vc) == burst_channel))
+      bench_fail($sformatf("no grant on VC %0d in cycle %0d with %0d credits and %0d eligible destinations with open windows",
+                           burst_channel, cycle, credit_model[burst_channel], burst_waiting));
+
     for (int v = 0; v < VCS; v++) begin
       value = credit_model[v];
       if (sample_grant_valid === 1'b1 && int'(sample_grant_vc) == v) value--;
@@ -1225,7 +1246,7 @@ module grebe_ccu_tb;
     #1;
     note($sformatf("run %s", test_name));
     if (!(test_name inside {"workload", "latency", "core_reset", "ring_reset", "one_slice", "collisions", "window",
-                            "credits", "ring", "slot_cycles", "records"}))
+                            "credits", "ring", "slot_cycles", "records", "bursts"}))
       abort_run($sformatf("unknown test %s", test_name));
   end
 
@@ -1240,5 +1261,6 @@ module grebe_ccu_tb;
   initial begin #2; if (test_name == "ring") begin test_ring(); finish_run(); end end
   initial begin #2; if (test_name == "slot_cycles") begin test_slot_cycles(); finish_run(); end end
   initial begin #2; if (test_name == "records") begin test_records(); finish_run(); end end
+  initial begin #2; if (test_name == "bursts") begin test_bursts(); finish_run(); end end
 
 endmodule
