@@ -182,8 +182,9 @@ Scan
 
 Shift at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` high.
 ``test_mode`` bypasses the reset synchronizers, and with ``scan_en`` it holds
-every clock gate open. Each chain runs through the top and every partition
-and never mixes clock domains. In functional mode hold ``scan_en`` and
+every clock gate open. Each chain runs from its ``scan_in`` pin through every
+partition, west to east, then through the top's own flops to its ``scan_out``
+pin, and never mixes clock domains. In functional mode hold ``scan_en`` and
 ``test_mode`` low. The hand-off netlist gives each chain's order and length.
 
 Power

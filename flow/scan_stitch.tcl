@@ -122,15 +122,34 @@ foreach {clock chains} $scan_chains {
       set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
     }
 
-    # Drive the first scan input from the port
+    # Start from the scan input port, through the partitions' own chains west
+    # to east as the RTL connects them, so that their pins keep the
+    # synthesized nets
     set input [$block findBTerm "scan_in\[$chain\]"]
     set net [$input getNet]
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block "scan_in\[$chain\]"]
       $input connect $net
     }
+    foreach name $scan_partitions {
+      set inst [$block findInst $name]
+      set input [$inst findITerm "scan_in\[$chain\]"]
+      if {[$input getNet] ne $net} {
+        error "scan: $name/scan_in\[$chain\] is not on the chain that the RTL builds"
+      }
+      set output [$inst findITerm "scan_out\[$chain\]"]
+      set net [$output getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_chain${chain}_$name"]
+        $output connect $net
+      }
+    }
 
-    # Chain each output to the next scan input
+    # Take the chain off the scan output port, then through the top's own flops
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    if {[$output getNet] eq $net && [llength $members]} {
+      $output disconnect
+    }
     foreach inst $members {
       [$inst findITerm SI] connect $net
       set net [[$inst findITerm QN] getNet]
@@ -140,28 +159,15 @@ foreach {clock chains} $scan_chains {
       }
     }
 
-    # Pass the chain through each partition's own chain, west to east
-    foreach name $scan_partitions {
-      set inst [$block findInst $name]
-      set input [$inst findITerm "scan_in\[$chain\]"]
-      set old [$input getNet]
-      $input disconnect
-      $input connect $net
-      remove_dead_drivers $old
-      set output [$inst findITerm "scan_out\[$chain\]"]
-      set net [$output getNet]
-      if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_chain${chain}_$name"]
-        $output connect $net
-      }
-    }
-
     # Move the scan output from its tie to the last flop
-    set output [$block findBTerm "scan_out\[$chain\]"]
     set old [$output getNet]
-    $output disconnect
-    $output connect $net
-    remove_dead_drivers $old
+    if {$old ne $net} {
+      if {$old ne "NULL"} {
+        $output disconnect
+      }
+      $output connect $net
+      remove_dead_drivers $old
+    }
     puts "scan: chain $chain on $clock holds [llength $members] flops and [llength $scan_partitions] partitions"
   }
 }

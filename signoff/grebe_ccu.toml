@@ -42,12 +42,6 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each synchronized by two flops in its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers, so the tester drives both resets directly"
-
 # Scan ports and the shift mode (the locked budgets cover the functional mode)
 [[timing.port]]
 name = "scan_in[4]"

@@ -39,7 +39,8 @@ set pin_west_top {}
 # Power grid
 set power_grid top
 
-# Scan chains by clock; each passes through the partitions after the top's own flops
+# Scan chains by clock; each runs through the partitions, west to east as the RTL
+# connects them, and then through the top's own flops
 set scan_chains {
   core_clk {0 1 2 3}
   ring_clk {4}
