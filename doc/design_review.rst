@@ -76,7 +76,7 @@ Plan review
    * - R12
      - The kit's SRAM view carries 1.345 pJ a clock edge on both of its clocks, about 4.5 mW at 830 MHz, and the power check adds the 2 mW of the requirements, so the drop analysis would count about 6.5 mW a SRAM.
      - minor
-     - The fix is a build-time copy of the view without internal power, so that the analysis counts 2 mW a SRAM. It is not made yet: the slice's drop in run R006 counts about 6.6 mW a SRAM and still passes its limit.
+     - Fixed: make builds a copy of the view without internal power and leakage, which the sign-off configurations name as the SRAM's typical view, so that the analysis counts 2 mW a SRAM. The slice's power under the workload fell from 30.65 mW (R006) to 12.26 mW and its drop from 0.78% to 0.65% (R008).
      - the power and drop reports of each level
 
 Second review of the plan

@@ -46,10 +46,10 @@ mkdir -p build/ci
 step lock signoff lock
 step "signoff-inputs" make --no-print-directory signoff_inputs
 
-# Bench at every level, with mutants, in the background
+# Bench at every level, with coverage and mutants, in the background
 # The three runs draw their mutants from different RTL, so they run side by
-# side while the flow below goes on.
-checks=lock,design,bench
+# side while the flow below goes on. Coverage joins them from RTL freeze on.
+checks=lock,design,bench,coverage
 if [ "$MUTANTS" = 1 ]; then
   checks=$checks,mutants
 fi
