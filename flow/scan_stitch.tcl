@@ -146,9 +146,12 @@ foreach {clock chains} $scan_chains {
     }
 
     # Take the chain off the scan output port, then through the top's own flops
+    # The net keeps no port, so it loses the port's name, which the netlist
+    # would otherwise have to change.
     set output [$block findBTerm "scan_out\[$chain\]"]
     if {[$output getNet] eq $net && [llength $members]} {
       $output disconnect
+      $net rename "scan_chain${chain}_partitions"
     }
     foreach inst $members {
       [$inst findITerm SI] connect $net
