@@ -213,6 +213,9 @@ handoff:
 
 signoff: handoff signoff_inputs
 	$(MAKE) --no-print-directory signoff_scripts
+	$(MAKE) --no-print-directory flat_timing_routed clock_report
 	status=0; for level in ccu_slice ccu_sched grebe_ccu; do \
 	  signoff run signoff/$$level.toml -j 8 || status=1; \
-	done; exit $$status
+	done; \
+	$(MAKE) --no-print-directory top_drop || status=1; \
+	exit $$status
