@@ -37,6 +37,10 @@ foreach entry $::env(DROP_PARTITIONS) {
 }
 puts "drop: partitions drawn as [join $sinks {, }]"
 
+# Name the supply voltages, which the partitions' views do not give
+set_pdnsim_net_voltage -net VDD -voltage 0.7
+set_pdnsim_net_voltage -net VSS -voltage 0.0
+
 # Feed the mesh over its top straps, then solve each supply
 set report [open $::env(DROP_REPORT) w]
 puts $report "Static drop of the top, typical corner, sources on the top straps"
