@@ -123,6 +123,72 @@ and wires are estimated from placement. Area is standard-cell area.
      - not finished
      - 4,695
 
+   * - R008
+     - 1afc83d
+     - ccu_slice
+     - rebuilt, whole sign-off (one stale pending row, no record)
+     - +59.1
+     - 0
+     - +14.2 (FF)
+     - 16 tracks (adjusted capacity)
+     - 0
+     - 2,855
+
+   * - R008
+     - 5d76336
+     - ccu_sched
+     - mirrored SRAM column, whole sign-off (no record row yet)
+     - +36.3
+     - 0
+     - +14.3 (FF)
+     - 24 tracks (adjusted capacity)
+     - 0
+     - 4,717
+
+   * - R009
+     - 5a82954
+     - ccu_slice
+     - whole sign-off with the record, SIGNOFF PASS
+     - +59.1
+     - 0
+     - +14.2 (FF)
+     - 16 tracks (adjusted capacity)
+     - 0
+     - 2,855
+
+   * - R009
+     - dfcdede
+     - ccu_sched
+     - whole sign-off with the record, SIGNOFF PASS
+     - +36.3
+     - 0
+     - +14.3 (FF)
+     - 24 tracks (adjusted capacity)
+     - 0
+     - 4,717
+
+   * - R009
+     - dfcdede
+     - grebe_ccu
+     - whole sign-off with the record, SIGNOFF OPEN (power and drop, tool)
+     - +121.9
+     - 0
+     - +15.2 (FF)
+     - 132 tracks (adjusted capacity)
+     - 0
+     - 2,262 of its own
+
+   * - R009
+     - 5a82954
+     - flat, all levels
+     - routed, timed flat with extracted parasitics, both modes
+     - +43.1
+     - 0
+     - +36.5 (SS), +15.3 (FF)
+     - n/a
+     - n/a
+     - n/a
+
 Records
 -------
 
@@ -133,3 +199,5 @@ Records
 * R005_sched_top_timing.rst: timing checks of the routed scheduler and top.
 * R006_slice_signoff.rst: second whole sign-off of the routed slice.
 * R007_sched_signoff.rst: first whole sign-off of the routed scheduler, interrupted.
+* R008_rebuild_signoff.rst: port buffers held in repair, the SRAM power view, the scheduler's mirrored column, and whole sign-off of both partitions.
+* R009_signoff.rst: the recorded sign-off of every level, flat timing and the top's own drop analysis.
