@@ -150,6 +150,21 @@ Each level alone (``make clock_report``, SS): slice core_clk 231.0 to
 249.8 ps (18.9 ps spread), scheduler 260.0 to 288.3 ps (28.3 ps), the top's
 own registers 490.4 to 523.9 ps (33.6 ps).
 
+Own checks
+----------
+
+``make signoff_scripts`` on the final layouts (commit c6e079a) passed: the
+scan shift simulation through every chain of every level (up to 879 flops a
+chain in the slice, 1,318 in the scheduler and 5,559 through the top), the
+four-state reset simulation, the bus plan against the netlists and the
+routed top, and the SLVT share (0% at every level) and utilization. ::
+
+  scan_shift: grebe_ccu: PASS: 5 chains of up to 5559 flops shift
+  layout_counts: ccu_slice: pass: outline at 52.9% utilization from the synthesized area, target 53% within 1 point
+  layout_counts: ccu_sched: pass: outline at 50.0% utilization from the synthesized area, target 50% within 1 point
+  layout_counts: grebe_ccu: pass: SLVT 0 of 126587 cells (0.0%) with every partition instance, limit 28%
+  signoff_scripts: PASS
+
 Not checked
 -----------
 
