@@ -169,8 +169,9 @@ Not checked
 -----------
 
 The DRC deck ran on a sample of windows: 36 of 84 for the slice, 36 of 120
-for the scheduler and 118 of 588 for the top. A second draw
-(``--seed 2``, ``--only drc``) of 36 more windows of each partition passed
-as well. Overflow against the global router's adjusted capacity remains
+for the scheduler and 118 of 588 for the top. Further draws with
+``--only drc`` passed as well: ``--seed 2`` on each partition (36 windows
+each) and on the top (118 windows), and ``--seed 3`` on the slice. Windows
+that no draw picked were not checked. Overflow against the global router's adjusted capacity remains
 after the repair re-route at every level (slice 16 tracks, scheduler 24, top
 132); every such edge has free tracks and detailed routing is clean.
