@@ -46,26 +46,6 @@ layout_counts:
 	python3 scripts/layout_counts.py --level $(LEVEL) --def build/$(LEVEL)/$(COUNT_STAGE).def --synth build/$(LEVEL)/1_synth.v \
 	  --targets scripts/floorplan_targets.toml --lef $(CELL_LEFS) $(if $(COUNT_PARTS),$(partition_lefs) --partition-defs $(COUNT_PARTS))
 
-# Static drop of the top, standing in for the sign-off power and drop checks
-# at the top, which stop on the SRAMs' 2 mW because no SRAM sits at that
-# level. Each partition draws the workload power of its own last sign-off
-# run, and the top's own cells switch at a flat activity.
-TOP_DROP_REPORT := $(SCRIPTS_OUT)/top_drop/$(TOP_LEVEL)_drop.rpt
-TOP_DROP_LIMIT_PCT := 2.0
-.PHONY: top_drop
-top_drop:
-	@mkdir -p $(dir $(TOP_DROP_REPORT))
-	@test -f build/$(TOP_LEVEL)/6_1_finish.odb || { echo "drop: FAIL: no final layout of $(TOP_LEVEL)"; exit 1; }
-	@partitions="$$(python3 scripts/partition_power.py build/signoff $(PARTITIONS))" || exit 1; \
-	  echo "drop: $$partitions"; \
-	  DROP_LIBS="$(TYPICAL_CELL_LIBS) $(MACRO_LIBS) $(foreach part,$(PARTITIONS),build/$(part)/final/$(part)_typical.lib)" \
-	  DROP_DB=build/$(TOP_LEVEL)/6_1_finish.odb DROP_SDC=flow/constraints/$(TOP_LEVEL).sdc \
-	  DROP_SPEF=build/$(TOP_LEVEL)/final/$(TOP_LEVEL)_slow.spef DROP_PARTITIONS="$$partitions" \
-	  DROP_REPORT=$(TOP_DROP_REPORT) THREADS=4 \
-	  $(PNR_CMD) scripts/top_drop.tcl > $(dir $(TOP_DROP_REPORT))top_drop.log 2>&1 \
-	  || { tail -20 $(dir $(TOP_DROP_REPORT))top_drop.log; exit 1; }
-	python3 scripts/drop_judge.py $(TOP_DROP_REPORT) $(TOP_DROP_LIMIT_PCT)
-
 # Every check at every level
 signoff_scripts:
 	@failed=""; \
@@ -81,7 +61,7 @@ signoff_scripts:
 # Each check on its good and bad cases
 test_signoff_scripts:
 	@failed=""; \
-	for test in scan_shift reset_x bus_plan layout_counts flat_judge drop_judge; do \
+	for test in scan_shift reset_x bus_plan layout_counts flat_judge; do \
 	  SIM_CMD="$(SIM_CMD)" SIM_GATE_CMD="$(SIM_GATE_CMD)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	    python3 tests/$${test}_test.py || failed="$$failed $$test"; \
 	done; \

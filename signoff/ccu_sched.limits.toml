@@ -33,3 +33,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze: 50% utilization of the frozen netlist with its
+# SRAMs (96.768 x 116.370 um)
+[[goal]]
+figure = "die_area_um2"
+max = 11262

@@ -33,3 +33,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze: 53% utilization of the frozen netlist with its
+# SRAMs (62.208 x 116.370 um)
+[[goal]]
+figure = "die_area_um2"
+max = 7240

@@ -12,8 +12,8 @@ ir_drop_pct = 2.0
 [routing]
 top_layer = "M7"
 
-[power]
-macro_mw.fakeregfile_128x64 = 2.0
+# No SRAM is placed at the top: each partition counts its own SRAMs at
+# 2 mW each in its own run, and the top takes each partition's run power.
 
 # Clocks by mode
 [[timing.clock]]
@@ -90,3 +90,9 @@ max = 15
 [[goal]]
 figure = "bench_grant_latency_cycles"
 max = 9
+
+# Outline of the top at RTL freeze: the row of partitions with their
+# channels, the west column and the spine (414.288 x 139.050 um, about 3:1)
+[[goal]]
+figure = "die_area_um2"
+max = 57610
