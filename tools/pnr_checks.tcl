@@ -22,6 +22,7 @@ set stage_checks {
   route_repair          {clocked timed placement power_grid}
   route_detail          {clocked timed placement power_grid routed route_violations antennas}
   route_fill            {clocked timed placement power_grid routed route_violations antennas}
+  eco                   {clocked timed placement power_grid routed route_violations antennas}
   finish                {clocked timed placement power_grid routed route_violations antennas}
   views                 {}
   finish_views          {}
