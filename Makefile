@@ -9,7 +9,7 @@ LOGS := $(BUILD)/logs
 
 include tools/tools.mk
 
-.PHONY: synth floorplan global_place place cts global_route route final views gds image check_floorplan test_floorplan_check clean FORCE
+.PHONY: synth floorplan global_place place cts global_route route eco final views gds image check_floorplan test_floorplan_check clean FORCE
 .DELETE_ON_ERROR:
 
 # Platform files
@@ -55,8 +55,10 @@ CELL_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef \
 # Cells kept out of synthesis
 # Flops without a scan twin (DFFHQx4, the asynchronous-reset DFFASRHQN and the
 # falling-edge DFFL), latches, the scan flops that the swap puts in later, and
-# the smallest cells, which crowd the pins.
-DONT_USE := DFFHQx4* DFFASRHQN* DFFL* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7*
+# the smallest cells, which crowd the pins. AOI221x1 goes too: in two
+# scheduler layouts the one violation that detailed routing could not clear
+# was an M1 corner spacing at its pins.
+DONT_USE := DFFHQx4* DFFASRHQN* DFFL* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7* AOI221x1_ASAP7*
 LAYOUT_DONT_USE := $(filter-out SDF*,$(DONT_USE))
 
 # Sources, as the level's design description lists them
@@ -65,19 +67,19 @@ SDC := flow/constraints/$(LEVEL).sdc $(if $(filter $(LEVEL),$(PARTITIONS)),flow/
 SETTINGS := flow/settings/$(LEVEL).tcl $(if $(filter $(LEVEL),$(PARTITIONS)),flow/settings/partitions.tcl)
 
 # Partition views at the top
-# Sign-off times the top at the typical corner too, but the top's own stages
-# read only the slow and fast models.
+# The top's own stages read only the slow and fast models; its typical view
+# reads the partitions' typical models.
 VIEW_CORNERS := slow typical fast
 ifeq ($(LEVEL),grebe_ccu)
 BLACKBOXES := $(PARTITIONS)
-VIEWS := $(foreach part,$(PARTITIONS),$(foreach view,.lef _slow.lib _fast.lib,build/$(part)/final/$(part)$(view)))
+VIEWS := $(foreach part,$(PARTITIONS),$(foreach view,.lef _slow.lib _typical.lib _fast.lib,build/$(part)/final/$(part)$(view)))
 else
 BLACKBOXES :=
 VIEWS :=
 endif
 LEFS := $(CELL_LEFS) $(filter %.lef,$(VIEWS))
 SLOW_LIBS := $(CELL_LIBS) $(MACRO_LIBS) $(filter %_slow.lib,$(VIEWS))
-TYPICAL_LIBS := $(TYPICAL_CELL_LIBS) $(MACRO_LIBS)
+TYPICAL_LIBS := $(TYPICAL_CELL_LIBS) $(MACRO_LIBS) $(filter %_typical.lib,$(VIEWS))
 FAST_LIBS := $(FAST_CELL_LIBS) $(FAST_MACRO_LIBS) $(filter %_fast.lib,$(VIEWS))
 
 # Stages in order, each saved as build/LEVEL/STAGE.odb and .def
@@ -85,8 +87,9 @@ FLOORPLAN_STAGES := 2_1_floorplan 2_2_tapcell 2_3_pdn 2_4_pins 2_5_scan_swap
 PLACE_STAGES := 3_1_global_place_initial 3_2_scan_stitch 3_3_global_place 3_4_repair_design 3_5_detail_place
 CTS_STAGES := 4_1_cts 4_2_cts_repair
 ROUTE_STAGES := 5_1_route_global 5_2_route_repair 5_3_route_detail 5_4_route_fill
+ECO_STAGES := 5_5_eco
 FINISH_STAGES := 6_1_finish
-STAGES := $(FLOORPLAN_STAGES) $(PLACE_STAGES) $(CTS_STAGES) $(ROUTE_STAGES) $(FINISH_STAGES)
+STAGES := $(FLOORPLAN_STAGES) $(PLACE_STAGES) $(CTS_STAGES) $(ROUTE_STAGES) $(ECO_STAGES) $(FINISH_STAGES)
 script_of = flow/$(shell echo $(1) | sed 's/^[0-9]_[0-9]_//').tcl
 STAGE_PAIRS := $(filter-out :%,$(join $(STAGES),$(addprefix :,none $(STAGES))))
 
@@ -97,8 +100,9 @@ place: $(BUILD)/3_5_detail_place.odb
 cts: $(BUILD)/4_2_cts_repair.odb
 global_route: $(BUILD)/5_2_route_repair.odb
 route: $(BUILD)/5_4_route_fill.odb
+eco: $(BUILD)/5_5_eco.odb
 final: $(BUILD)/6_1_finish.odb
-views: $(if $(filter $(LEVEL),$(PARTITIONS)),$(FINAL)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(LEVEL)_$(corner).lib))
+views: $(FINAL)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(LEVEL)_$(corner).lib) $(foreach mode,$(MODES),$(FINAL)/$(LEVEL)_$(mode).sdc)
 gds: $(FINAL)/$(LEVEL).gds
 image: $(FINAL)/$(LEVEL).png
 
@@ -113,8 +117,18 @@ $(BUILD)/%.stamp: FORCE | $(REPORTS) $(LOGS)
 	@md5sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# Settings that reach the tools only through the environment
+# Each list is written to a file whose content the stages' stamps include, so
+# a change in the cells kept out or in the libraries reruns what reads them.
+$(BUILD)/synth_settings.txt: FORCE | $(REPORTS)
+	@printf '%s\n' $(DONT_USE) $(CELL_LIBS) $(MACRO_LIBS) $(BLACKBOXES) $(SYNTH_EFFORT) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(BUILD)/layout_settings.txt: FORCE | $(REPORTS)
+	@printf '%s\n' $(LAYOUT_DONT_USE) $(LEFS) $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Synthesis
-$(BUILD)/1_synth.stamp: designs/$(LEVEL).json $(RTL) $(SDC) tools/synth.tcl tools/tools.mk scripts/cell_counts.py
+$(BUILD)/1_synth.stamp: designs/$(LEVEL).json $(RTL) $(SDC) tools/synth.tcl tools/tools.mk scripts/cell_counts.py $(BUILD)/synth_settings.txt
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 	@echo "synthesis: $(LEVEL)"
 	@SYNTH_TOP=$(LEVEL) SYNTH_RTL="$(RTL)" SYNTH_BLACKBOXES="$(BLACKBOXES)" SYNTH_SDC=$(firstword $(SDC)) \
@@ -133,12 +147,12 @@ LAYOUT_ENV = LEVEL=$(LEVEL) FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR)
   FINAL_DIR=$(FINAL) STAGE_HOOK=$(CURDIR)/$(PNR_HOOK)
 
 # Stages from the clock tree on repair and report at both corners
-corners_of = $(if $(filter $(1),$(CTS_STAGES) $(ROUTE_STAGES) $(FINISH_STAGES)),slow fast,slow)
+corners_of = $(if $(filter $(1),$(CTS_STAGES) $(ROUTE_STAGES) $(ECO_STAGES) $(FINISH_STAGES)),slow fast,slow)
 # A partition's views feed the timing of every stage at the top, not only its
 # floorplan, so each stage reruns when they change.
-COMMON := flow/common.tcl $(SETTINGS) $(SDC) $(PNR_HOOK) $(VIEWS)
+COMMON := flow/common.tcl $(SETTINGS) $(SDC) $(PNR_HOOK) $(VIEWS) $(BUILD)/layout_settings.txt
 
-$(BUILD)/2_1_floorplan.stamp: $(BUILD)/1_synth.v $(VIEWS)
+$(BUILD)/2_1_floorplan.stamp: $(BUILD)/1_synth.v $(VIEWS) $(if $(filter $(LEVEL),$(PARTITIONS)),flow/outline_partition.tcl,flow/outline_top.tcl)
 $(BUILD)/2_3_pdn.stamp: flow/grid_partition.tcl flow/grid_top.tcl
 define stage_rule
 $(BUILD)/$(1).stamp: $(call script_of,$(1)) $(COMMON) $(if $(2),$(BUILD)/$(2).odb) $(if $(filter fast,$(call corners_of,$(1))),$(FAST_MACRO_LIBS))
@@ -150,7 +164,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 endef
 $(foreach pair,$(STAGE_PAIRS),$(eval $(call stage_rule,$(word 1,$(subst :, ,$(pair))),$(filter-out none,$(word 2,$(subst :, ,$(pair)))))))
 
-# Hand-off views of a partition for the top
+# Hand-off views of a level
 # Each corner's timing model is written in a session that has loaded that
 # corner alone, because with several loaded every model takes the slow
 # clock-to-output.
@@ -161,6 +175,16 @@ $(FINAL)/$(LEVEL)_%.lib: $(BUILD)/6_2_views_%.stamp
 	  $(PNR_VIEW_CMD) flow/finish_views.tcl > $(LOGS)/6_2_views_$*.log 2>&1 || (tail -30 $(LOGS)/6_2_views_$*.log; exit 1)
 	@tail -1 $(LOGS)/6_2_views_$*.log
 $(FINAL)/$(LEVEL).lef: $(FINAL)/$(LEVEL)_slow.lib ;
+$(FINAL)/$(LEVEL)_typical.spef: $(FINAL)/$(LEVEL)_typical.lib ;
+$(FINAL)/$(LEVEL).v $(FINAL)/$(LEVEL).def $(FINAL)/$(LEVEL)_slow.spef $(FINAL)/$(LEVEL)_fast.spef: $(BUILD)/6_1_finish.odb ;
+
+# Hand-off constraints of each mode, written from the final database
+MODES := func shift
+$(foreach mode,$(MODES),$(BUILD)/6_2_sdc_$(mode).stamp): flow/finish_sdc.tcl $(COMMON) $(BUILD)/6_1_finish.odb
+$(FINAL)/$(LEVEL)_%.sdc: $(BUILD)/6_2_sdc_%.stamp
+	@echo "layout: $(LEVEL) $* constraints"
+	@$(LAYOUT_ENV) CORNERS=slow SDC_MODE=$* STAGE=finish_views \
+	  $(PNR_VIEW_CMD) flow/finish_sdc.tcl > $(LOGS)/6_2_sdc_$*.log 2>&1 || (tail -30 $(LOGS)/6_2_sdc_$*.log; exit 1)
 
 build/%.lef build/%_slow.lib build/%_typical.lib build/%_fast.lib: FORCE
 	@$(MAKE) --no-print-directory views LEVEL=$(firstword $(subst /, ,$*))
@@ -182,6 +206,18 @@ $(FINAL)/$(LEVEL).gds: $(BUILD)/6_3_gds.stamp
 
 build/%.gds: FORCE
 	@$(MAKE) --no-print-directory gds LEVEL=$(firstword $(subst /, ,$*))
+
+# List of the hand-off files of the level, with their sizes and checksums
+HANDOFF_FILES = $(FINAL)/$(LEVEL).gds $(FINAL)/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(LEVEL)_$(corner).lib) \
+  $(FINAL)/$(LEVEL).v $(foreach corner,$(VIEW_CORNERS),$(FINAL)/$(LEVEL)_$(corner).spef) \
+  $(foreach mode,$(MODES),$(FINAL)/$(LEVEL)_$(mode).sdc)
+.PHONY: files
+files: $(FINAL)/files.txt
+$(FINAL)/files.txt: $(HANDOFF_FILES)
+	@echo "# Hand-off files of $(LEVEL), written by make files: bytes, MD5, path" > $@.new
+	@for file in $^; do printf '%s %s %s\n' "$$(stat -c %s $$file)" "$$(md5sum < $$file | cut -d' ' -f1)" "$$file"; done >> $@.new
+	@mv $@.new $@
+	@echo "files: $(words $^) hand-off files of $(LEVEL) listed in $@"
 
 # Layout picture
 $(FINAL)/$(LEVEL).png: $(BUILD)/6_1_finish.odb flow/finish_image.tcl
@@ -207,9 +243,9 @@ include flow/signoff_scripts.mk
 # and the sign-off of each level, partitions first, one run at a time
 .PHONY: signoff handoff
 handoff:
-	$(MAKE) --no-print-directory gds views image LEVEL=ccu_slice
-	$(MAKE) --no-print-directory gds views image LEVEL=ccu_sched
-	$(MAKE) --no-print-directory gds image LEVEL=grebe_ccu
+	$(MAKE) --no-print-directory gds views image files LEVEL=ccu_slice
+	$(MAKE) --no-print-directory gds views image files LEVEL=ccu_sched
+	$(MAKE) --no-print-directory gds views image files LEVEL=grebe_ccu
 
 signoff: handoff signoff_inputs
 	$(MAKE) --no-print-directory signoff_scripts
@@ -217,5 +253,4 @@ signoff: handoff signoff_inputs
 	status=0; for level in ccu_slice ccu_sched grebe_ccu; do \
 	  signoff run signoff/$$level.toml -j 8 || status=1; \
 	done; \
-	$(MAKE) --no-print-directory top_drop || status=1; \
 	exit $$status

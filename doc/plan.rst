@@ -232,19 +232,28 @@ scan flops counted, sets both outlines. The top's own 11,000 cells (about
 same height, and every channel is 6 um, inside the 10 um limit.
 
 All four slices are placed R0, because they share one netlist and one layout.
-A slice has its bus pins on its south edge, ``ring_in_*``, ``ring_clk`` and
-``ring_rst_n`` near the top of its west edge, and ``ring_out_*`` on its east
-edge. The scheduler has its slice buses on its south edge, the packer
-interface on its east edge facing the die's east pins, ``ring_in_*`` on its
-west edge and ``ring_out_*`` on its north edge. Inside each partition the
-SRAMs stand with their pin edge toward the pipeline that uses them, with a
-channel in front of the pins for access. The slice's SRAMs are placed R0,
-with their pins on the west edge. The scheduler's four calendar banks stand
-in two columns whose pin edges face each other: the west column is mirrored
-(MY) and the east column is R0, so the insert and drain logic that all four
-banks share sits between them. With both columns in R0 that logic settled
-west of the first column, and the second column's buses crossed under the
-first, where global routing overflowed.
+Inside each partition the SRAMs stand in two columns of two, stacked from the
+north edge of the core, one column flush with the west edge and one with the
+east edge. Both columns turn their pin edge inward, so all the logic of the
+partition lies in one field between them, with a channel in front of the pins
+for access. The west column is mirrored (MY, pins on its east edge) and the
+east column is R0 (pins on its west edge). In a slice the rate SRAMs form the
+west column and the window SRAMs the east column. In the scheduler the four
+calendar banks form both columns, and the insert and drain logic that all four
+share sits between them.
+
+An earlier floorplan placed the columns inside the core. The logic left on the
+far side of a column then reached the rest only through the 3 um gap between
+the column's two SRAMs or the strip above it, and global routing overflowed
+there.
+
+The columns cover the side edges from about 42 um up, so the side-edge pins
+sit below them, between 24 and 41 um. A slice has its bus pins on its south
+edge, ``ring_in_*``, ``ring_clk`` and ``ring_rst_n`` on its west edge and
+``ring_out_*`` on its east edge. The scheduler has its slice buses on its
+south edge, the packer interface on its east edge in the packer's order,
+``ring_in_*``, ``ring_clk`` and ``ring_rst_n`` on its west edge and
+``ring_out_*`` on its north edge.
 
 .. list-table:: Pins by edge
    :header-rows: 1
@@ -267,13 +276,13 @@ first, where global routing overflowed.
    * - Slice south
      - buses (160), ``core_clk``, ``core_rst_n``, ``slice_id``, test (176 in all)
      - M5
-   * - Slice west and east
+   * - Slice west and east, 24 to 41 um
      - ring in (51), ring out (49)
      - M4
    * - Scheduler south
      - buses (236), ``core_clk``, ``core_rst_n``, test (250 in all)
      - M5
-   * - Scheduler east, west and north
+   * - Scheduler east and west, 24 to 41 um, and north
      - packer (22), ring in (51), ring out (49)
      - M4, M4, M5
 
@@ -316,8 +325,9 @@ target is the larger of the two partitions' insertion delays from their first
 clock tree runs.
 
 ``ring_clk`` enters on the north edge toward the west and runs along the north
-strip to each partition's ``ring_clk`` pin near the top of its west edge. At
-a period of 10 ns the ring's skew has ample margin.
+strip and down the channel west of each partition to its ``ring_clk`` pin on
+the lower part of its west edge. At a period of 10 ns the ring's skew has
+ample margin.
 
 In ``shift`` mode both clocks run at 10 ns through the same trees, and every
 clock gate is held open by ``scan_en | test_mode``.

@@ -1,7 +1,7 @@
 # Final database, netlist and parasitics
 
 source $::env(FLOW_DIR)/common.tcl
-load_tree_stage 5_4_route_fill
+load_tree_stage 5_5_eco
 
 # Write the final database before extraction, which drops the router's patches
 set final $::env(FINAL_DIR)

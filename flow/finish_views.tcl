@@ -20,3 +20,8 @@ write_timing_model -library_name ${level}_$corners $final/${level}_$corners.lib
 if {$corners eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $final/$level.lef
 }
+
+# Give the typical corner its own copy of the slow corner's wires
+if {$corners eq "typical"} {
+  file copy -force $final/${level}_slow.spef $final/${level}_typical.spef
+}

@@ -5,7 +5,7 @@
 # M7 runs over the whole die, joins the partitions' M6 straps and meets the M8
 # and M9 mesh above. Cuts from M6 to M7 stand 78 nm apart and from M8 to M9
 # 114 nm, since the stock arrays there break the kit's via spacing.
-define_pdn_grid -name core -voltage_domains Core -pins M9
+define_pdn_grid -name core -voltage_domains Core -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3

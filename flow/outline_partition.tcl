@@ -35,7 +35,8 @@ source $platform/openRoad/make_tracks.tcl
 # Place the SRAMs in columns from the north edge of the core
 # A column takes the SRAMs that match its pattern and are not placed yet, up
 # to its count where it gives one, in R0 (pins on the west edge) or MY (pins
-# on the east edge). The origin sits on a multiple of 2.16 um in y, so that
+# on the east edge). Its left edge is a share of the core width, or the
+# column stands flush with the west or east edge of the core. The origin sits on a multiple of 2.16 um in y, so that
 # rows and the SRAM's M4 pins both fall on their tracks.
 set core_top [expr {$core_margin + $core_height}]
 foreach column $macro_columns {
@@ -43,7 +44,12 @@ foreach column $macro_columns {
   if {$orient eq ""} {
     set orient R0
   }
-  set x [expr {round(($core_margin + $share * $core_width) / 0.432) * 0.432}]
+  set width [expr {double([[$db findMaster [lindex $sram_masters 0]] getWidth]) / $dbu}]
+  switch -- $share {
+    west { set x [expr {ceil($core_margin / 0.432) * 0.432}] }
+    east { set x [expr {floor(($core_margin + $core_width - $width) / 0.432) * 0.432}] }
+    default { set x [expr {round(($core_margin + $share * $core_width) / 0.432) * 0.432}] }
+  }
   set top [expr {$core_top - $macro_halo}]
   set members {}
   foreach inst [$block getInsts] {

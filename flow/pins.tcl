@@ -31,23 +31,23 @@ foreach {side patterns} $pin_sides {
   lappend placed {*}$names
 }
 
-# Keep each ordered group together in its order
+# Keep each ordered group together in its order, on the whole edge or on a
+# stretch of it given in um from its south or west end
 # An ordered group runs from south to north on a side edge, so the list,
 # which the settings give from north to south, goes in reversed.
-foreach {side patterns} $pin_order {
+foreach {side patterns span} $pin_order {
   set names {}
   foreach pattern $patterns {
     lappend names {*}[lsort -dictionary [ports_named [list $pattern]]]
   }
-  set_io_pin_constraint -group -order -pin_names [lreverse $names] -region [dict get $edge_names $side]:*
+  set_io_pin_constraint -group -order -pin_names [lreverse $names] -region [dict get $edge_names $side]:[join $span -]
   lappend placed {*}$names
 }
 
-# Put the ring clock and reset near the top of the west edge
-if {[llength $pin_west_top]} {
-  set core_top [expr {[$block dbuToMicrons [[$block getCoreArea] yMax]]}]
-  set names [ports_named $pin_west_top]
-  set_io_pin_constraint -pin_names $names -region left:[expr {$core_top - 8}]-$core_top
+# Keep other ports to a stretch of their edge
+foreach {side patterns span} $pin_spans {
+  set names [ports_named $patterns]
+  set_io_pin_constraint -pin_names $names -region [dict get $edge_names $side]:[join $span -]
   lappend placed {*}$names
 }
 

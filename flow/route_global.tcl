@@ -52,9 +52,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Route with part of each layer kept back for the detailed router
+# Route with part of each layer kept back for the detailed router, with
+# every round against congestion
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
-global_route -congestion_report_file $reports/5_1_congestion.rpt -verbose
+global_route -congestion_iterations 50 -congestion_report_file $reports/5_1_congestion.rpt -verbose
 
 # Report timing on the global routes
 estimate_parasitics -global_routing

@@ -2,32 +2,39 @@
 
 source [file join [file dirname [info script]] partitions.tcl]
 set utilization 0.50
-set place_density 0.70
+
+# Placement density
+# The logic spreads over the whole field between the SRAM columns. At a
+# target of 0.70 it packed into clusters, where global routing ran over by
+# single tracks and detailed routing left a spacing violation on M1.
+set place_density 0.62
 
 # SRAM columns
-# The four calendar banks stand in two columns of two with their pin edges
-# facing each other, so that the insert and drain logic that all four share
-# sits between them. The west column is mirrored (MY, pins on the east edge).
-# With both columns in R0 that logic sat west of the first column, and the
-# second column's buses crossed under the first, which overflowed global
-# routing there.
+# The four calendar banks stand in two columns of two, flush with the west
+# and east edges of the core, with their pin edges facing each other across
+# the insert and drain logic that all four share. The west column is mirrored
+# (MY, pins on the east edge). With the columns inside the core, the logic
+# west of the west column reached the rest only through the 3 um gap between
+# its two SRAMs, which overflowed global routing there.
 set macro_columns {
-  {*u_calendar* 0.25 2 MY}
-  {*u_calendar* 0.62 2 R0}
+  {*u_calendar* west 2 MY}
+  {*u_calendar* east 2 R0}
 }
 
 # Pins by edge
-# The packer interface leaves the east edge in the packer's order, north to
-# south, each bus from bit 0.
+# The ring ports and the packer interface sit on the side edges below the
+# SRAM columns, which cover the edges from 42 um up. The packer interface
+# stays in the packer's order, north to south, each bus from bit 0.
 set pin_sides {
   south {core_clk core_rst_n scan_en test_mode scan_in* scan_out* sched_in_* window_in_* slice_grant_* slice_due_* time_out*}
-  west  {ring_in_*}
   north {ring_out_*}
 }
 set pin_order {
-  east {grant_valid grant_vc* grant_dest* credit_return*}
+  east {grant_valid grant_vc* grant_dest* credit_return*} {24 41}
 }
-set pin_west_top {ring_clk ring_rst_n}
+set pin_spans {
+  west {ring_clk ring_rst_n ring_in_*} {24 41}
+}
 
 # Scan chains by clock
 set scan_chains {

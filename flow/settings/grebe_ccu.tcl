@@ -32,9 +32,9 @@ set pin_sides {
   south {core_clk core_rst_n scan_en test_mode scan_in* scan_out*}
 }
 set pin_order {
-  east {grant_valid grant_vc* grant_dest* credit_return*}
+  east {grant_valid grant_vc* grant_dest* credit_return*} *
 }
-set pin_west_top {}
+set pin_spans {}
 
 # Power grid
 set power_grid top

@@ -1,0 +1,124 @@
+# Timing repair on the routed database
+
+source $::env(FLOW_DIR)/common.tcl
+load_tree_stage 5_4_route_fill
+
+# Time on the extracted wires of each corner
+foreach corner $corners {
+  read_spef -corner $corner $results/5_4_route_fill_$corner.spef
+}
+report_stage 5_5_eco_before
+
+# Note each cell's master and place, and each net's pins, before the repair
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isFiller]} continue
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set names [lmap iterm [$net getITerms] { expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"} }]
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set before [cell_states]
+set pins_before [net_pins]
+
+# Repair limits, setup and hold to the flow's margins
+# Fill comes out first so that new and resized cells find room, and the
+# routes of what changes are updated when the session ends.
+remove_fillers
+global_route -start_incremental
+repair_design
+hold_port_buffers
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+release_port_buffers
+detailed_placement
+set after [cell_states]
+
+# Sort the cells into added, removed, resized and moved
+set added {}
+set removed {}
+set resized {}
+set moved {}
+dict for {name state} $after {
+  if {![dict exists $before $name]} {
+    lappend added $name
+  } elseif {[lindex [dict get $before $name] 0] ne [lindex $state 0]} {
+    lappend resized $name
+  } elseif {[lrange [dict get $before $name] 1 end] ne [lrange $state 1 end]} {
+    lappend moved $name
+  }
+}
+dict for {name state} $before {
+  if {![dict exists $after $name]} {
+    lappend removed $name
+  }
+}
+
+# Take up the wires of every net whose pins changed or sit on a changed cell,
+# for the router to lay again
+set block [ord::get_db_block]
+set touched {}
+dict for {name names} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $names} {
+    dict set touched $name 1
+  }
+}
+foreach name [concat $resized $moved] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_iterations 50
+
+# Route what changed, then fill again and count the router's findings
+set changes [expr {[llength $added] + [llength $removed] + [llength $resized] + [llength $moved]}]
+if {$changes} {
+  detailed_route -output_drc $reports/5_5_route_drc.rpt -bottom_routing_layer M1 \
+    -top_routing_layer [lindex $signal_layers end] -verbose 1
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+check_antennas -report_file $reports/5_5_antennas.rpt
+detailed_route -check_only -output_drc $reports/5_5_eco_drc.rpt -bottom_routing_layer M1 \
+  -top_routing_layer [lindex $signal_layers end]
+
+# Write what the repair changed
+set out [open $reports/5_5_eco_changes.txt w]
+if {$changes} {
+  puts $out [format "eco: %d cells added, %d removed, %d resized, %d moved, %d nets routed again" \
+    [llength $added] [llength $removed] [llength $resized] [llength $moved] [dict size $touched]]
+  foreach {kind names} [list added $added removed $removed resized $resized moved $moved] {
+    foreach name [lsort -dictionary $names] {
+      puts $out "$kind $name"
+    }
+  }
+} else {
+  puts $out "eco: no change, every limit and margin is met on the routed wires"
+}
+close $out
+puts [exec head -1 $reports/5_5_eco_changes.txt]
+save_stage 5_5_eco
+
+# Report timing on the wires extracted anew
+extract_corners $results/5_5_eco
+report_stage 5_5_eco
