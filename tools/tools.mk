@@ -22,7 +22,9 @@ PNR_CMD = laypnr --no-guess --allow STA-3793 --allow STA-1122 --allow DRT-9890 -
 
 # The timing view leaves out the clock-crossing exceptions, which lie inside
 # the ring node and never on a path to or from a port, so that note may pass.
-PNR_VIEW_CMD = laypnr --no-guess --allow LPN-0006 -exit
+# The top's views pass the note on the slices' tied slice_id pins, as its
+# stages do.
+PNR_VIEW_CMD = laypnr --no-guess --allow LPN-0006 --allow STA-3793 -exit
 PNR_HOOK = tools/pnr_checks.tcl
 
 # Pictures (openroad), for the layout images
