@@ -21,6 +21,33 @@ if {$corners eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $final/$level.lef
 }
 
+# Leave M8 and M9 of the top to its supply pins
+# The abstract blocks every layer in use over the whole die. Above M7 the top
+# carries only its supply mesh, whose straps the abstract gives as pins, so
+# the chip can join them and route between them.
+if {$corners eq "slow" && $power_grid eq "top"} {
+  set in [open $final/$level.lef]
+  set lines [split [read $in] \n]
+  close $in
+  set out [open $final/$level.lef w]
+  set in_obs 0
+  set skip 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      set skip [expr {$layer in {M8 M9}}]
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+      set skip 0
+    }
+    if {!$skip} {
+      puts $out $line
+    }
+  }
+  close $out
+}
+
 # Give the typical corner its own copy of the slow corner's wires
 if {$corners eq "typical"} {
   file copy -force $final/${level}_slow.spef $final/${level}_typical.spef
