@@ -161,7 +161,7 @@ ways to keep the top's own logic in its west column were tried and dropped:
   detailed placement, which then found the spine's taps under it.
 
 Without the routability aim at 90% the top ended at 88 tracks. The spine
-cannot grow, since the die is at its area goal (57,607 of 57,610 um2). The
-next step is a spine that the top's own queues leave to the buses: the
-ingress queues for slices 2 and 3 would then stand at the east end of the
-west column with a station in the spine, which the bus plan's budgets allow.
+cannot grow, since the die is at its area goal (57,607 of 57,610 um2), and no
+station may be added on the mark path, whose latency has no margin. Leaving
+the spine to the buses therefore needs a west column that can hold the
+queues and route their buses out, which was not tried in this run.
