@@ -21,11 +21,20 @@ if {$corners eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $final/$level.lef
 }
 
-# Leave M8 and M9 of the top to its supply pins
-# The abstract blocks every layer in use over the whole die. Above M7 the top
-# carries only its supply mesh, whose straps the abstract gives as pins, so
-# the chip can join them and route between them.
-if {$corners eq "slow" && $power_grid eq "top"} {
+# Leave the layers above the signal layers to the supply pins
+# The abstract blocks every layer in use over the whole die. Above its last
+# signal layer a level carries only supply straps, which the abstract gives
+# as pins, so the level above can join them and route between them: M6 over
+# a partition, which carries the top's bus runs, and M8 and M9 over the top.
+set tech [ord::get_db_tech]
+set top_signal [[$tech findLayer [lindex $signal_layers end]] getRoutingLevel]
+set supply_only {}
+foreach layer [$tech getLayers] {
+  if {[$layer getRoutingLevel] > $top_signal} {
+    lappend supply_only [$layer getName]
+  }
+}
+if {$corners eq "slow"} {
   set in [open $final/$level.lef]
   set lines [split [read $in] \n]
   close $in
@@ -36,7 +45,7 @@ if {$corners eq "slow" && $power_grid eq "top"} {
     if {[regexp {^\s*OBS\s*$} $line]} {
       set in_obs 1
     } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-      set skip [expr {$layer in {M8 M9}}]
+      set skip [expr {$layer in $supply_only}]
     } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
       set in_obs 0
       set skip 0
