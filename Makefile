@@ -241,6 +241,8 @@ include flow/signoff_scripts.mk
 
 # Every level to GDS with its hand-off views, then the project's own checks
 # and the sign-off of each level, partitions first, one run at a time
+# Each run applies the release bars, so an open item fails it, and records
+# its figures in runs/signoff.csv.
 .PHONY: signoff handoff
 handoff:
 	$(MAKE) --no-print-directory gds views image files LEVEL=ccu_slice
@@ -251,6 +253,6 @@ signoff: handoff signoff_inputs
 	$(MAKE) --no-print-directory signoff_scripts
 	$(MAKE) --no-print-directory flat_timing_routed clock_report
 	status=0; for level in ccu_slice ccu_sched grebe_ccu; do \
-	  signoff run signoff/$$level.toml -j 8 || status=1; \
+	  signoff run signoff/$$level.toml -j 8 --release --record || status=1; \
 	done; \
 	exit $$status

@@ -129,6 +129,47 @@ A slice's bus pins add up to 160 on its south edge, and the scheduler's to
 236 on its own (55 for each slice and the 16-bit slot count). The ring runs
 from the top's node through slices 0 to 3 to the scheduler, six nodes in all.
 
+As routed
+~~~~~~~~~
+
+The table below gives each bus as the top's routed layout has it, from the
+layouts of commit ae8d6dc. The length is that of the bus's longest bit, summed
+over every net of the top from the sending pin to the receiving pin through the
+top's repeaters. Each net counts whole, with its branches to other slices, and
+the wiring inside the partitions is not counted. The layers and the repeaters
+are those of that bit. A station is a register of the top between two
+partition pins. Where one end of a bus is the top's own logic, a station there
+cannot be told from the top's own register, so the column reads n/a. The ring's
+longest bit includes the hop from the top's node to slice 0 and the scheduler's
+hop to the die's pins.
+
+.. csv-table:: Buses as routed
+   :header: "Bus", "Width a slice", "Stations", "Feedthroughs", "Longest bit", "Length (um)", "Wire on each layer (um)", "Repeaters"
+
+   "top to ``mark_in_*``", 58, "n/a", "none", "top to u_slice2/mark_in_data[38]", 41.6, "M1 1.5, M2 20.6, M3 11.7, M4 4.2, M5 0.2, M6 3.4", 3
+   "``mark_in_credit`` to top", 1, "n/a", "none", "u_slice2/mark_in_credit to top", 38.4, "M2 9.1, M3 6.2, M4 21.7, M5 1.5", 1
+   "top to ``ack_in_*``", 29, "n/a", "none", "top to u_slice0/ack_in_data[17]", 94.4, "M2 13.1, M3 7.3, M4 26.5, M5 4.0, M6 43.4", 5
+   "``ack_in_credit`` to top", 1, "n/a", "none", "u_slice0/ack_in_credit to top", 60.2, "M2 24.5, M3 2.7, M4 27.9, M5 2.5, M6 2.7", 2
+   "``slice_grant_*`` to ``grant_in_*``", 9, 0, "none", "u_sched/slice_grant_local[5] to u_slice0/grant_in_local[5]", 352.9, "M1 1.4, M2 114.4, M3 11.2, M4 72.1, M5 7.4, M6 145.3, M7 1.2", 13
+   "``slice_due_*`` to ``due_in_*``", 9, 0, "none", "u_sched/slice_due_local[0] to u_slice0/due_in_local[0]", 342.8, "M1 0.2, M2 92.6, M3 7.4, M4 91.1, M5 7.0, M6 139.8, M7 4.7", 12
+   "``time_out`` to ``time_in``", 16, 0, "none", "u_sched/time_out[13] to u_slice0/time_in[13]", 327.4, "M1 0.2, M2 46.7, M3 13.7, M4 93.5, M5 18.5, M6 144.9, M7 9.9", 13
+   "``sched_out_*`` to ``sched_in_*``", 26, 0, "none", "u_slice0/sched_out_local[1] to u_sched/sched_in_local[1]", 347.5, "M2 102.1, M3 11.9, M4 91.5, M5 12.1, M6 117.4, M7 12.5", 11
+   "``sched_in_credit`` to ``sched_out_credit``", 1, 0, "none", "u_sched/sched_in_credit[0] to u_slice0/sched_out_credit", 339.0, "M1 0.4, M2 73.7, M3 10.4, M4 84.1, M5 9.3, M6 157.3, M7 3.8", 12
+   "``window_out_*`` to ``window_in_*``", 10, 0, "none", "u_slice0/window_out_local[7] to u_sched/window_in_local[7]", 335.7, "M1 0.7, M2 104.7, M3 10.4, M4 89.8, M5 9.1, M6 117.6, M7 3.4", 11
+   "``ring_out_*`` to ``ring_in_*``", 49, 0, "none", "top to u_slice0/ring_in_data[21]", 14.9, "M2 1.4, M3 11.5, M4 2.0", 1
+
+Every bus has its planned width, no bus between two partitions has a station,
+and no bus has a feedthrough. In these layouts the buses between the scheduler
+and the slices run in the spine below the partitions, on M2 and M4 nearly as
+much as on M6, because the partitions' abstracts still blocked M6 over the
+partitions. Their longest bits (between the scheduler and slice 0) are 327 to
+353 um long with 11 to 13 repeaters, inside the 450 um that the budget below
+allows for.
+
+When the top's latest layout is routed, ``make bus_plan`` prints the rows of
+this table as its lines that begin with three spaces, and you can paste them
+over the rows above.
+
 Other connections through the top
 ---------------------------------
 
@@ -166,6 +207,133 @@ Other connections through the top
      - slice ``slice_id`` pins
      - M5 pin
 
+Port budgets
+------------
+
+A bus between partitions leaves a register in one partition and enters a
+register in the other, so its cycle is shared by the sender, the top's wire and
+the receiver. The top's wire gets 250 ps, which covers the longest hop of
+about 450 um on M6 at about 0.5 ps a micron with the via stacks at both ends.
+The two partitions share the rest of the period equally, and each partition's
+constraints set the outside of a port to the period less its own share
+(*grebe-ccu plan*, section Partition port budgets). Where one end of a bus is
+the top's own logic, the top keeps the whole outside of the partition's port
+for its register and the wire. The ring splits its own 10 ns period the same
+way. The packer interface leaves 420 ps of the cycle inside the block, and of
+that the scheduler's constraints keep 390 ps and leave 30 ps to the top for
+the run across the east column.
+
+In shift mode the core period is 10 ns, so a partition's share of a core bus
+grows to 4,875 ps and the top's wire keeps 250 ps. The packer interface keeps
+its share of the period at the top's ports, 3,485.5 ps inside the block, while
+the scheduler keeps 390 ps in both modes. The table gives each share in ps for
+func mode, with shift mode in parentheses.
+
+.. list-table:: Port budgets by bus
+   :header-rows: 1
+
+   * - Bus
+     - Sender's share
+     - Top's share
+     - Receiver's share
+   * - top to ``mark_in_*``
+     - none, the top's register
+     - 727.5 (5,125)
+     - 477.5 (4,875)
+   * - ``mark_in_credit`` to top
+     - 477.5 (4,875)
+     - 727.5 (5,125)
+     - none, the top's register
+   * - top to ``ack_in_*``
+     - none, the top's register
+     - 727.5 (5,125)
+     - 477.5 (4,875)
+   * - ``ack_in_credit`` to top
+     - 477.5 (4,875)
+     - 727.5 (5,125)
+     - none, the top's register
+   * - ``slice_grant_*`` to ``grant_in_*``
+     - 477.5 (4,875)
+     - 250 (250)
+     - 477.5 (4,875)
+   * - ``slice_due_*`` to ``due_in_*``
+     - 477.5 (4,875)
+     - 250 (250)
+     - 477.5 (4,875)
+   * - ``time_out`` to ``time_in``
+     - 477.5 (4,875)
+     - 250 (250)
+     - 477.5 (4,875)
+   * - ``sched_out_*`` to ``sched_in_*``
+     - 477.5 (4,875)
+     - 250 (250)
+     - 477.5 (4,875)
+   * - ``sched_in_credit`` to ``sched_out_credit``
+     - 477.5 (4,875)
+     - 250 (250)
+     - 477.5 (4,875)
+   * - ``window_out_*`` to ``window_in_*``
+     - 477.5 (4,875)
+     - 250 (250)
+     - 477.5 (4,875)
+   * - ``ring_out_*`` to ``ring_in_*``, on ``ring_clk``
+     - 4,875 (4,875)
+     - 250 (250)
+     - 4,875 (4,875)
+   * - ``core_rst_n``
+     - none, the top's register
+     - 727.5 (5,125)
+     - 477.5 (4,875)
+   * - ``ring_rst_n``, on ``ring_clk``
+     - none, the top's register
+     - 5,125 (5,125)
+     - 4,875 (4,875)
+   * - ``grant_*`` to the die's east pins
+     - 390 (390)
+     - 30 (3,095.5)
+     - 785 (6,514.5), the packer's
+   * - ``credit_return`` from the die's east pins
+     - 785 (6,514.5), the packer's
+     - 30 (3,095.5)
+     - 390 (390)
+   * - ``slice_id``
+     - tie cells
+     - one core period at most, no hold check
+     - tie cells
+
+The routed flat timing reads the final netlist of every level with its
+extracted parasitics, the partitions' at each instance, and times the top's
+constraints in each mode. It lists the worst slack of the paths through each
+bus's partition pins. Setup is timed at the slow corner, and hold at the slow
+and fast corners. Hold does not depend on the period, so both modes give the
+same hold figures. The table below comes from the layouts of commit ae8d6dc,
+with its rows in the order of the budget table. Every bus meets setup and hold
+in both modes with at least 30 ps to spare. No path runs through ``slice_id``,
+because tie cells drive it.
+
+.. csv-table:: Worst flat slack by bus (ps)
+   :header: "Bus", "func setup, slow", "func hold, slow", "func hold, fast", "shift setup, slow", "shift hold, slow", "shift hold, fast"
+
+   "top to ``mark_in_*``", 749.2, 161.9, 60.6, 9544.2, 161.9, 60.6
+   "``mark_in_credit`` to top", 793.3, 126.4, 55.3, 9588.3, 126.4, 55.3
+   "top to ``ack_in_*``", 630.3, 171.4, 68.7, 9425.3, 171.4, 68.7
+   "``ack_in_credit`` to top", 754.6, 157.2, 68.6, 9549.6, 157.2, 68.6
+   "``slice_grant_*`` to ``grant_in_*``", 180.1, 377.3, 180.8, 8975.1, 377.3, 180.8
+   "``slice_due_*`` to ``due_in_*``", 206.4, 404.4, 195.1, 9001.4, 404.4, 195.1
+   "``time_out`` to ``time_in``", 176.6, 349.3, 174.8, 8971.6, 349.3, 174.8
+   "``sched_out_*`` to ``sched_in_*``", 158.0, 390.3, 173.5, 8953.0, 390.3, 173.5
+   "``sched_in_credit`` to ``sched_out_credit``", 238.4, 420.9, 207.2, 9033.4, 420.9, 207.2
+   "``window_out_*`` to ``window_in_*``", 185.0, 424.5, 186.7, 8980.0, 424.5, 186.7
+   "``ring_out_*`` to ``ring_in_*``", 5696.1, 119.5, 56.2, 5696.1, 119.5, 56.2
+   "``core_rst_n``", 167.5, 166.6, 78.0, 8962.5, 166.6, 78.0
+   "``ring_rst_n``", 8658.6, 303.7, 138.9, 8658.6, 303.7, 138.9
+   "``grant_*``", 100.1, 138.8, 71.8, 3165.6, 138.8, 71.8
+   "``credit_return``", 119.9, 75.0, 30.7, 3185.4, 75.0, 30.7
+   "``slice_id``", none, none, none, none, none, none
+
+``make flat_timing_routed`` prints the rows of this table after its verdict,
+and you can paste them over the rows above.
+
 Stations
 --------
 
@@ -195,7 +363,6 @@ plan's budgets.
    * - ring
      - one more ``ring_clk`` cycle on the ring
 
-The station counts are checked against placed flat timing with the extracted
-parasitics of every level. This table is then updated from the run that
-checks them, and the partitions' port budgets are derived again if a station
-is added.
+The station counts are checked against the routed flat timing in the section
+Port budgets. No bus needs a station there, so the plan keeps none. If one is
+added, this table and the partitions' port budgets are derived again.

@@ -735,16 +735,16 @@ constraints set the outside of its ports to the period less its share.
      - 4,875 ps
      - 5,125 ps
    * - Scheduler ``grant_*`` out and ``credit_return`` in
-     - 400 ps
-     - 805 ps
+     - 390 ps
+     - 815 ps
    * - ``scan_in`` and ``scan_out``
      - 60% of the period
      - 40% of the period
 
 The ring uses the same split of its own period. The packer interface leaves
 420 ps inside the block (1,205 ps less 785 ps), and the top's part of it is
-only the run across the 8 um east column with its via stacks, about 20 ps, so
-the scheduler keeps 400 ps. Port budgets count from the mean clock arrival at
+only the run across the 6 um east column with its via stacks, taken as 30 ps,
+so the scheduler keeps 390 ps. Port budgets count from the mean clock arrival at
 the level's registers, so insertion delay is not part of them and skew is.
 
 Flat timing across the levels, with the extracted parasitics of every level,

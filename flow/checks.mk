@@ -61,7 +61,7 @@ flat_lib_of = $(if $(filter fast,$(1)),$(FAST_CELL_LIBS) $(FAST_MACRO_LIBS),$(CE
 flat_timing_routed: $(FLAT_ROUTED_REPORTS)
 	python3 scripts/flat_judge.py $(FLAT_ROUTED_REPORTS)
 
-$(FLAT)/routed_%.rpt: $(FLAT_ROUTED_INPUTS) $(FAST_MACRO_LIBS) scripts/flat_timing.tcl $(FLAT_SDC) $(FLAT_TIMING_HOOK)
+$(FLAT)/routed_%.rpt: $(FLAT_ROUTED_INPUTS) $(FAST_MACRO_LIBS) scripts/flat_timing.tcl doc/bus_plan.rst $(FLAT_SDC) $(FLAT_TIMING_HOOK)
 	@mkdir -p $(FLAT)/logs
 	@echo "flat timing: routed $(FLAT_TOP), $(subst _, mode at the ,$*) corner"
 	@rm -f $@

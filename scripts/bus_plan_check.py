@@ -81,6 +81,68 @@ def bus_groups(macro):
     return {name: [pin for _, pin in sorted(bits, reverse=True)] for name, bits in groups.items()}
 
 
+def read_wiring(path):
+    """Wire length on each layer of every net of a DEF that carries wiring, in microns."""
+    wiring = {}
+    dbu = 1000
+    in_nets = False
+    tokens = []
+    for line in open(path):
+        words = line.split()
+        if not in_nets:
+            if words[:1] == ["UNITS"]:
+                dbu = int(words[3])
+            in_nets = words[:1] == ["NETS"]
+            continue
+        if words[:2] == ["END", "NETS"]:
+            break
+        tokens += words
+        if tokens and tokens[-1] == ";":
+            net_wiring(tokens, dbu, wiring)
+            tokens = []
+    return wiring
+
+
+def net_wiring(tokens, dbu, wiring):
+    """Add the layer lengths of one NETS statement to wiring."""
+    if tokens[0] != "-":
+        return
+    name = design_files.def_name(tokens[1])
+    lengths = None
+    layer = point = None
+    index = 2
+    while index < len(tokens):
+        word = tokens[index]
+        if word == "+":
+            index += 1
+            if tokens[index] in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+                lengths = wiring.setdefault(name, collections.Counter())
+                index += 1
+                layer, point = tokens[index], None
+            else:
+                layer = None
+        elif layer is None:
+            pass
+        elif word == "NEW":
+            index += 1
+            layer, point = tokens[index], None
+        elif word in ("(", "VIRTUAL"):
+            virtual = word == "VIRTUAL"
+            start = index + 1 if virtual else index
+            x, y = tokens[start + 1:start + 3]
+            x = point[0] if x == "*" else int(x)
+            y = point[1] if y == "*" else int(y)
+            if point is not None and not virtual:
+                lengths[layer] += (abs(x - point[0]) + abs(y - point[1])) / dbu
+            point = (x, y)
+            index = tokens.index(")", start)
+        elif word == "RECT":
+            index = tokens.index(")", index)
+        elif word in ("MASK", "STYLE", "TAPERRULE"):
+            index += 1
+        index += 1
+
+
 class Report:
     def __init__(self):
         self.failures = 0
@@ -95,12 +157,13 @@ class Report:
 class View:
     """One connected view of the top: the synthesized netlist or a DEF."""
 
-    def __init__(self, label, graph, masters, ports, partitions):
+    def __init__(self, label, graph, masters, ports, partitions, wiring=None):
         self.label = label
         self.partitions = partitions
         self.graph = graph
         self.masters = masters
         self.ports = ports
+        self.wiring = wiring or {}
 
     def kind(self, owner):
         if owner == PORT:
@@ -139,6 +202,27 @@ class View:
                 return driver, driver_pin, inversions, flops
             flops += 1
             owner, pin = driver, "D"
+
+    def trace(self, owner, pin, through_flops):
+        """The nets from a pin back to its driver through repeaters, and through
+        flops too where asked: ((driver, pin), nets, repeaters, flops)."""
+        nets, repeaters, flops = [], 0, 0
+        net = self.graph.net_of.get((owner, pin))
+        while net is not None and len(nets) < 1000:
+            nets.append(net)
+            driver = self.graph.driver.get(net)
+            if driver is None or driver[0] == PORT:
+                return driver or (None, None), nets, repeaters, flops
+            kind = self.kind(driver[0])
+            if kind in ("buffer", "inverter"):
+                repeaters += 1
+                net = self.graph.net_of.get((driver[0], "A"))
+            elif kind == "flop" and through_flops and (driver[0], "D") in self.graph.net_of:
+                flops += 1
+                net = self.graph.net_of.get((driver[0], "D"))
+            else:
+                return driver, nets, repeaters, flops
+        return (None, None), nets, repeaters, flops
 
     def forward(self, owner, pin):
         """The loads of a pin through repeaters: list of (owner, pin, inversions)."""
@@ -249,6 +333,7 @@ def check_view(view, buses, others, groups, instances, ring_order, report):
     slices = sorted(by_master[slice_master], key=lambda n: int(re.search(r"(\d+)$", n).group(1)))
     covered = set()
     expected_links = set()
+    routes = []
 
     def bits(instance, name):
         return groups[instances[instance]][name]
@@ -257,6 +342,8 @@ def check_view(view, buses, others, groups, instances, ring_order, report):
         text = bus["text"]
         right = expand(bus["left"], bus["right"])
         problems = []
+        legs = []
+        before = set(covered)
 
         # Check the ring, node to node
         if bus["next_node"]:
@@ -271,15 +358,19 @@ def check_view(view, buses, others, groups, instances, ring_order, report):
                         expected_links.add((source, out_bit, sink, in_bit))
                         covered.update({(source, out_bit), (sink, in_bit)})
                         problems += check_link(view, source, out_bit, sink, in_bit, bus["stations"])
+                        legs.append((sink, in_bit, True))
             for in_name in right:
                 for in_bit in bits(ring_order[0], in_name):
                     covered.add((ring_order[0], in_bit))
                     problems += check_from_top(view, ring_order[0], in_bit)
+                    legs.append((ring_order[0], in_bit, False))
             last = ring_order[-1]
             for out_name in bus["left"]:
                 for out_bit in bits(last, out_name):
                     covered.add((last, out_bit))
                     problems += check_to_port(view, last, out_bit, out_bit)
+                    legs.append((PORT, out_bit, False))
+            routes.append({"bus": bus, "width": width, "legs": legs, "pins": covered - before})
             report.result(width == bus["width"] and not problems,
                           f"{label}: '{text}': {width} bits a hop (plan {bus['width']}), "
                           f"{len(hops)} hops in {' -> '.join(ring_order)}" + describe(problems))
@@ -298,7 +389,13 @@ def check_view(view, buses, others, groups, instances, ring_order, report):
                 for name in names:
                     for bit in bits(instance, name):
                         covered.add((instance, bit))
-                        problems += check_from_top(view, instance, bit) if not bus["left"] else check_to_top(view, instance, bit)
+                        if not bus["left"]:
+                            problems += check_from_top(view, instance, bit)
+                            legs.append((instance, bit, False))
+                        else:
+                            problems += check_to_top(view, instance, bit)
+                            legs += [(load, load_pin, False) for load, load_pin, _ in view.forward(instance, bit)]
+            routes.append({"bus": bus, "width": width, "legs": legs, "pins": covered - before})
             report.result(width == bus["width"] and not problems,
                           f"{label}: '{text}': {width} bits at each of {len(by_master[master])} {master} "
                           f"(plan {bus['width']})" + describe(problems))
@@ -341,6 +438,8 @@ def check_view(view, buses, others, groups, instances, ring_order, report):
                     expected_links.add(link)
                     covered.update({link[:2], link[2:]})
                     problems += check_link(view, *link, bus["stations"])
+                    legs.append((link[2], link[3], True))
+        routes.append({"bus": bus, "width": width, "legs": legs, "pins": covered - before})
         report.result(width == bus["width"] and not problems,
                       f"{label}: '{text}': {width} bits a slice (plan {bus['width']}), "
                       f"{'one bus to every slice' if bus['broadcast'] else 'side by side at the ' + (receiver_master if sender_master == slice_master else sender_master)}"
@@ -412,12 +511,81 @@ def check_view(view, buses, others, groups, instances, ring_order, report):
                     if load in instances:
                         links.add((instance, pin, load, load_pin))
                         if load == instance:
-                            feedthroughs.append(f"{instance}/{pin} -> {load_pin}")
+                            feedthroughs.append((instance, pin, load_pin))
     scan = {link for link in links if link[1].startswith("scan_out[") and link[3] == link[1].replace("scan_out", "scan_in")}
     extra = sorted(links - expected_links - scan)
     report.result(not extra, f"{label}: {len(links - scan)} links between partitions, none outside the plan" +
                   (f"; unplanned: {', '.join('/'.join(link[:2]) + ' -> ' + '/'.join(link[2:]) for link in extra[:3])}" if extra else ""))
-    report.result(not feedthroughs, f"{label}: no feedthrough" + (f"; {', '.join(feedthroughs[:3])}" if feedthroughs else ""))
+    report.result(not feedthroughs, f"{label}: no feedthrough" +
+                  (f"; {', '.join(f'{i}/{p} -> {l}' for i, p, l in feedthroughs[:3])}" if feedthroughs else ""))
+    if view.wiring:
+        report_routes(view, routes, feedthroughs, report)
+
+
+def names_label(names):
+    """A side of a bus as the plan names it: the top, one port, or a shared prefix and a star."""
+    if not names:
+        return "top"
+    if len(names) == 1:
+        return f"``{names[0]}``"
+    prefix = os.path.commonprefix(names)
+    return f"``{prefix[:prefix.rfind('_') + 1]}*``"
+
+
+def end_name(view, owner, pin):
+    if owner == PORT:
+        return f"pin {pin}"
+    if owner is None:
+        return "nothing"
+    if view.masters.get(owner) in view.partitions:
+        return f"{owner}/{pin}"
+    return "top"
+
+
+def layer_number(layer):
+    found = re.search(r"(\d+)$", layer)
+    return (int(found.group(1)) if found else 0, layer)
+
+
+def report_routes(view, routes, feedthroughs, report):
+    """The longest bit of each bus as routed: its length, layers and repeaters."""
+    unrouted = set()
+    rows = []
+    for route in routes:
+        longest = None
+        stations = set()
+        for sink, sink_pin, through_flops in route["legs"]:
+            (driver, driver_pin), nets, repeaters, flops = view.trace(sink, sink_pin, through_flops)
+            if through_flops:
+                stations.add(flops)
+            layers = collections.Counter()
+            for net in nets:
+                if net not in view.wiring:
+                    unrouted.add(net)
+                layers.update(view.wiring.get(net, {}))
+            length = sum(layers.values())
+            if longest is None or length > longest[0]:
+                longest = (length, layers, repeaters, end_name(view, driver, driver_pin), end_name(view, sink, sink_pin))
+        if longest is None:
+            continue
+        length, layers, repeaters, source, sink = longest
+        crossing = sum(1 for i, p, l in feedthroughs if (i, p) in route["pins"] or (i, l) in route["pins"])
+        rows.append([
+            f"{names_label(route['bus']['left'])} to {names_label(route['bus']['right'])}",
+            route["width"],
+            "n/a" if not stations else f"{min(stations)}" if len(stations) == 1 else f"{min(stations)} to {max(stations)}",
+            "none" if not crossing else f"{crossing}",
+            f"{source} to {sink}",
+            f"{length:.1f}",
+            ", ".join(f"{layer} {layers[layer]:.1f}" for layer in sorted(layers, key=layer_number) if round(layers[layer], 1) > 0),
+            repeaters,
+        ])
+    report.result(not unrouted, f"{view.label}: every net on a bus bit is routed" +
+                  (f"; {len(unrouted)} nets without wiring, such as {sorted(unrouted)[0]}" if unrouted else ""))
+    print(f"bus_plan: {view.label}: the longest bit of each bus as routed, as rows of a csv-table "
+          "(bus, width a slice, stations, feedthroughs, longest bit, length in um, um on each layer, repeaters)")
+    for row in rows:
+        print("   " + ", ".join(f"{cell}" if re.fullmatch(r"[\d.]+", f"{cell}") else f'"{cell}"' for cell in row))
 
 
 def describe(problems):
@@ -568,7 +736,11 @@ def main():
         except KeyError as error:
             fail(f"{error}")
         masters = {n: c["master"] for n, c in design["components"].items()}
-        check_view(View("DEF", graph, masters, set(design["pins"]), set(instances.values())), buses, others, groups, instances, args.ring_order, report)
+        wiring = read_wiring(args.def_file)
+        if not wiring:
+            print(f"bus_plan: {args.def_file} holds no routed wiring, so the buses' routed lengths are not reported")
+        check_view(View("DEF", graph, masters, set(design["pins"]), set(instances.values()), wiring), buses, others, groups,
+                   instances, args.ring_order, report)
 
     # Check the partitions' pins
     check_lef_pins(macros, sorted(set(instances.values())), buses, others, plan_edges, report)

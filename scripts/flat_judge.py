@@ -4,15 +4,22 @@
 Each report is named routed_MODE_CORNER.rpt and opens with its setup and
 hold summary lines. Setup counts at the slow corner, hold at every corner,
 and each must be at least 0 ps. A report that is missing or has no summary
-fails.
+fails. The worst slack through each bus of the bus plan, which each report
+lists, is printed for all reports together as rows of a table.
 """
 
 import re
 import sys
 from pathlib import Path
 
+BUS_LINE = re.compile(r"^flat bus (.+?): setup (\S+) over (\d+) ends, hold (\S+) over (\d+) ends$")
 
-def judge(path):
+
+def slack(text):
+    return text if text == "none" else f"{float(text):.1f}"
+
+
+def judge(path, buses):
     name = Path(path).stem
     match = re.fullmatch(r"routed_(\w+)_(slow|fast)", name)
     if not match:
@@ -39,15 +46,42 @@ def judge(path):
         print(f"flat timing: {mode} {corner} {kind} WNS {wns:.1f} ps, TNS {tns:.1f} ps: {state}")
         if wns < 0:
             misses.append(f"{mode} {corner} {kind} WNS {wns:.1f} ps")
+
+    # Gather the bus lines, setup only where it is judged
+    for line in re.findall(r"^flat bus .*$", text, re.M):
+        found = BUS_LINE.match(line)
+        try:
+            setup, hold = slack(found.group(2)), slack(found.group(4))
+        except (AttributeError, ValueError):
+            misses.append(f"{path}: the bus line '{line}' does not parse")
+            continue
+        columns = buses.setdefault(found.group(1), {})
+        if corner == "slow":
+            columns[f"{mode} {corner} setup"] = setup
+        columns[f"{mode} {corner} hold"] = hold
     return misses
+
+
+def bus_rows(buses):
+    """Rows of the bus table, one column for each judged figure of the reports."""
+    columns = []
+    for figures in buses.values():
+        columns += [column for column in figures if column not in columns]
+    print(f"flat timing: worst slack through each bus in ps ({', '.join(columns)}), as rows of a csv-table")
+    for label, figures in buses.items():
+        name = " ".join(word if word in ("to", "top") else f"``{word}``" for word in label.split())
+        print("   " + ", ".join([f'"{name}"'] + [figures.get(column, "missing") for column in columns]))
 
 
 def main():
     if len(sys.argv) < 2:
         raise SystemExit("usage: flat_judge.py REPORT...")
     misses = []
+    buses = {}
     for path in sys.argv[1:]:
-        misses += judge(path)
+        misses += judge(path, buses)
+    if buses:
+        bus_rows(buses)
     if misses:
         print("flat timing: failed: " + "; ".join(misses))
         return 1

@@ -245,6 +245,109 @@ foreach row [lsort -real -index 0 $bus_rows] {
   lappend bus_lines [format "%9.1f  %9d  %-32s  %-20s  %s -> %s" $slack $count $bus $crossing $start $finish]
 }
 
+# Read the buses and other connections of the bus plan
+# Each row gives its sender's and receiver's pin names, and the row's label
+# names them the way the plan does, a shared prefix ending in a star.
+proc names_label {names} {
+  if {![llength $names]} {
+    return top
+  }
+  if {[llength $names] == 1} {
+    return [lindex $names 0]
+  }
+  set prefix [lindex $names 0]
+  foreach name $names {
+    while {![string match $prefix* $name]} {
+      set prefix [string range $prefix 0 end-1]
+    }
+  }
+  return [string range $prefix 0 [string last _ $prefix]]*
+}
+set bus_plan_file [file join [file dirname [info script]] .. doc bus_plan.rst]
+set in [open $bus_plan_file]
+set plan_rows {}
+set table ""
+set cell ""
+foreach line [split [read $in] \n] {
+  if {[string match ".. list-table::*" $line]} {
+    set table new
+  } elseif {$table ne "" && [regexp {^\S} $line]} {
+    set table ""
+  } elseif {[regexp {^\s+\* - (.*)$} $line -> cell]} {
+    if {$table eq "new"} {
+      switch -- $cell {
+        "Bus (sender ports to receiver ports)" { set table bus }
+        Connection { set table other }
+        default { set table skip }
+      }
+    } elseif {$table in {bus other}} {
+      lappend plan_rows [list $table $cell]
+    }
+  }
+}
+close $in
+if {![llength $plan_rows]} {
+  error "flat: no bus rows in $bus_plan_file"
+}
+
+# Find each row's pins on the partitions
+# A receiver given as a star takes the senders' names after their shared
+# prefix, so sched_in_* stands for sched_in_valid and the rest, and not for
+# sched_in_credit, which is a bus of its own.
+set plan_buses {}
+foreach row $plan_rows {
+  lassign $row table text
+  regsub {,\s+on\s+``.*$} $text {} text
+  set at [string first " to " $text]
+  if {$table eq "bus"} {
+    set senders [regexp -all -inline {``([^`]+)``} [string range $text 0 $at]]
+    set receivers [regexp -all -inline {``([^`]+)``} [string range $text $at end]]
+    set senders [lmap {match name} $senders { set name }]
+    set receivers [lmap {match name} $receivers { set name }]
+    set label "[names_label $senders] to [names_label $receivers]"
+    if {[llength $receivers] == 1 && [string index [lindex $receivers 0] end] eq "*" && [llength $senders]} {
+      set prefix [string trimright [names_label $senders] *]
+      set receivers [lmap name $senders { string cat [string trimright [lindex $receivers 0] *] [string range $name [string length $prefix] end] }]
+    }
+  } else {
+    set names [lmap {match name} [regexp -all -inline {``([^`]+)``} $text] { set name }]
+    set senders $names
+    set receivers $names
+    set label [names_label $names]
+  }
+  set sender_pins {}
+  set receiver_pins {}
+  foreach name [dict keys $instances] {
+    foreach pin [get_pins $name/*] {
+      regsub {\[[0-9]+\]$} [lindex [split [get_full_name $pin] /] end] {} base
+      set direction [get_property $pin direction]
+      if {$base in $senders && $direction eq "output"} {
+        lappend sender_pins $pin
+      } elseif {$base in $receivers && $direction eq "input"} {
+        lappend receiver_pins $pin
+      }
+    }
+  }
+  if {![llength $sender_pins] && ![llength $receiver_pins]} {
+    error "flat: '$text' of the bus plan names no partition pin"
+  }
+  lappend plan_buses [list $label $sender_pins $receiver_pins]
+}
+
+# Find the worst setup and hold path through each bus of the plan
+puts "flat: timing each bus of the bus plan"
+set plan_lines {}
+foreach bus $plan_buses {
+  lassign $bus label sender_pins receiver_pins
+  set figures {}
+  foreach delay {max min} {
+    set ends [find_timing_paths -path_delay $delay -through [concat $sender_pins $receiver_pins] -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+    set slack [expr {[llength $ends] ? [format %.1f [get_property [lindex $ends 0] slack]] : "none"}]
+    lappend figures $slack [llength $ends]
+  }
+  lappend plan_lines [format "flat bus %s: setup %s over %d ends, hold %s over %d ends" $label {*}$figures]
+}
+
 # Write the report
 set report [open $::env(FLAT_REPORT) w]
 puts $report $summary
@@ -265,6 +368,9 @@ puts $report $arrival_lines
 puts $report ""
 puts $report "== Worst setup slack by crossing (worst path to each endpoint through a partition pin)"
 puts $report [join $crossing_lines \n]
+puts $report ""
+puts $report "== Worst setup and hold slack through each bus of the bus plan, at the $corner corner"
+puts $report [join $plan_lines \n]
 puts $report ""
 puts $report "== Worst setup slack through each partition bus"
 puts $report [join $bus_lines \n]

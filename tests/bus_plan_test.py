@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bus plan check on a small top, as planned, with a station, a feedthrough and a pin on the wrong edge"""
+"""Bus plan check on a small top, as planned, with a station, a feedthrough, a pin on the wrong edge and an unrouted bit"""
 
 import os
 import pathlib
@@ -17,6 +17,12 @@ CASES = [
     ("top_station.v", "top.def", "ccu_slice.lef", 1, "u_sched/sched_in_local[2] passes 1 stations (plan 0)"),
     ("top.v", "top_feedthrough.def", "ccu_slice.lef", 1, "bus_plan: FAIL: DEF: no feedthrough; u_slice0/ring_out_valid -> mark_in_valid"),
     ("top.v", "top.def", "ccu_slice_wrong_edge.lef", 1, "sched_out_local[0] on the north edge, not the south"),
+    ("top.v", "top_routed.def", "ccu_slice.lef", 0,
+     '   "``time_out`` to ``time_in``", 2, 0, "none", "u_sched/time_out[1] to u_slice0/time_in[1]", 45.0, '
+     '"M5 3.0, M6 30.0, M7 12.0", 1'),
+    ("top.v", "top_unrouted.def", "ccu_slice.lef", 1,
+     "bus_plan: FAIL: DEF: every net on a bus bit is routed; 1 nets without wiring, such as local0_1"),
+    ("top.v", "top_placed.def", "ccu_slice.lef", 0, "top_placed.def holds no routed wiring"),
 ]
 
 
