@@ -190,17 +190,46 @@ pin, and never mixes clock domains. In functional mode hold ``scan_en`` and
 Power
 -----
 
-The block carries its power on an M8 and M9 mesh and uses every layer up to
-M9, so the chip routes no signal over it. Connect the chip's VDD and VSS to
-the block's M9 straps. The block keeps its static drop within 3% a rail from
-those straps to its cells, counting 2 mW for each of its twenty SRAMs. The
-chip's own drop to the straps adds to that figure.
+The block carries its power on an M8 and M9 mesh of 1.6 um straps at a
+21.6 um pitch, with M7 straps below it that join the partitions' M6 straps.
+Its LEF gives VDD and VSS as those M8 and M9 straps, and obstructions on M1 to
+M7 over the whole block. Connect the chip's VDD and VSS to the straps on M9 or
+M8. The chip may route its own signals on M8 and M9 between the straps.
+
+Static drop is held within 3% a rail from the block's supply pins to its
+cells, with 2 mW counted for each of its twenty SRAMs. The limit is split into
+1% inside each partition, from its M6 straps, and 2% in the top, from the M8
+and M9 pins to the partitions' straps and the top's own cells, and the drops
+of the levels add. The chip's own drop to the block's pins comes on top.
+
+DROP_TABLE
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Use
+   * - M1 to M5
+     - signals and clocks inside the partitions; the partitions' M1, M2 and M5 supply rails and straps
+   * - M2 to M7
+     - the top's signals and clocks, with the long runs between partitions on M6 over the partitions and their drops on M7
+   * - M6
+     - the partitions' supply straps (pins of their abstracts)
+   * - M7
+     - the top's supply straps
+   * - M8, M9
+     - the block's supply mesh and pins
 
 Hand-off views
 --------------
 
-The Makefile builds these views from a clean checkout with the installed
-tools. The README lists its targets.
+``make handoff`` builds these views from a clean checkout with the installed
+tools, under ``build/grebe_ccu/final/``, and lists them with their sizes and
+checksums in ``files.txt`` there. The partitions' own views stand under
+``build/ccu_slice/final/`` and ``build/ccu_sched/final/``.
 
 .. list-table::
    :header-rows: 1
@@ -208,17 +237,19 @@ tools. The README lists its targets.
    * - View
      - Contents
    * - GDS
-     - the whole block's layout, with both partitions and the SRAMs merged in
+     - the whole block's layout, with both partitions merged in; the SRAMs are empty cells, since the kit has no layout for them
    * - LEF
-     - the block's outline, pins and routing obstructions
+     - the block's outline, signal pins on the edges as placed, supply pins on M8 and M9 and obstructions on M1 to M7
    * - Liberty
-     - timing of the block's ports at the slow corner (SS, 0.63 V, 100 C) and the fast corner (FF)
+     - timing of the block's ports at the slow (SS, 0.63 V, 100 C), typical (TT) and fast (FF) corners, each written with that corner alone
    * - Netlist
-     - the routed Verilog netlist, with the partitions as modules and the scan chains stitched
+     - the routed Verilog netlist, with the partitions as instances and the scan chains stitched
    * - SPEF
-     - extracted parasitics of the top and of each partition, for flat timing
+     - extracted parasitics of the top for each corner; the kit has one set of extraction rules, so the corners' files are alike
    * - SDC
-     - the block's constraints in functional and shift modes, with the port budgets above
+     - the block's constraints in functional and shift modes, written out from the final database, with the port budgets above
 
-Every figure that rests on the SRAMs' timing or power view is an estimate,
-because the kit gives only a typical view, derated by 10%.
+The figures that rest on the SRAMs' timing or power view are estimates,
+because the kit gives only a typical view: every timing path into or out of an
+SRAM (derated by 10% at the slow and fast corners), the power of each level
+and the static drop.

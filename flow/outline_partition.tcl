@@ -24,9 +24,17 @@ foreach inst [$block getInsts] {
 set core_height [expr {$die_height - 2 * $core_margin}]
 set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
 set core_width [expr {ceil($core_width / 0.432) * 0.432}]
+
+# Keep the outline of the RTL freeze where the settings give it
+# A later change of synthesis moves the cell area a little, and the outline
+# must not grow past the area that the hand-off promised.
+if {[info exists frozen_core_width]} {
+  puts [format "floorplan: the target gives a core %.3f um wide, the frozen outline %.3f um" $core_width $frozen_core_width]
+  set core_width $frozen_core_width
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um at %.0f%%" \
-  $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um at %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

@@ -3,6 +3,10 @@
 source [file join [file dirname [info script]] partitions.tcl]
 set utilization 0.50
 
+# Core width of the outline at RTL freeze, at the utilization target of the
+# frozen netlist (die 96.768 x 116.370 um)
+set frozen_core_width 94.608
+
 # Placement density
 # The logic spreads over the whole field between the SRAM columns. At a
 # target of 0.70 it packed into clusters, where global routing ran over by

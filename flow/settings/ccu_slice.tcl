@@ -2,6 +2,10 @@
 
 source [file join [file dirname [info script]] partitions.tcl]
 set utilization 0.53
+
+# Core width of the outline at RTL freeze, at the utilization target of the
+# frozen netlist (die 62.208 x 116.370 um)
+set frozen_core_width 60.048
 set place_density 0.70
 
 # SRAM columns
