@@ -141,6 +141,13 @@ destination on ``grant_dest`` and its VC on ``grant_vc`` (always
 ``grant_dest[2:0]``). ``grant_dest`` and ``grant_vc`` are undefined while
 ``grant_valid`` is low. At most one grant is made in a cycle.
 
+The testbench resolves pacing to one cycle for a destination alone on its VC,
+whose grants must keep ``SLOT_CYCLES`` cycles for every slot between their
+departures and may be one cycle late, plus the cycles just before in which
+other grants were made (so at two cycles a slot, a grant one slot early
+fails). Every other grant is checked against the earliest departure slot that
+the reference model allows for it, with no slot of tolerance.
+
 The scheduler keeps one credit counter per VC. A grant needs a credit on its
 VC and takes it. A pulse on ``credit_return[v]`` (high for one cycle) returns
 one credit to VC ``v``. Returns are registered at the east edge and reach the
@@ -321,8 +328,9 @@ A write of ``DEST_CTRL`` with a command other than 1 or 2, with an out-of-range
 local ID, or while an earlier command is pending, gets an error response and has
 no effect. So does a write of ``PROBE_SELECT`` while a probe is pending. A
 command or a probe normally completes within a few core cycles, far less than
-one ring access. It waits while its window bank takes a grant in every cycle or
-while the slice's queue of messages to the scheduler is full.
+one ring access. It waits while its window bank takes a grant in every cycle,
+while the slice's queue of messages to the scheduler is full, or while the
+window's queue of status updates has no free place.
 
 Scheduler registers (node 5)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -527,6 +535,12 @@ messages. Either outcome is allowed.
 * Records are taken in arrival order within a slice.
 * A record for a destination that is not enabled is dropped, and its word is
   left as it is.
+* An enable or disable takes effect in the cycle in which the rate pipeline
+  takes its command, which is no later than the cycle in which the pending bit
+  of ``DEST_CTRL`` falls. A record taken before that cycle sees the old enabled
+  flag. A record taken after an enable that creates a token waits for it and
+  applies to the word that the enable wrote, so of the records that meet an
+  enable in progress, those applied are always the last ones.
 * Disable, and enable of a destination that holds a token, change only the
   flags and the window limit and use no pipeline cycle.
 
@@ -636,7 +650,9 @@ Calendar rules
 
 The calendar has 512 slots of up to five destination IDs. The drain pointer
 ``N`` (16 bits) is the next slot to drain. In every cycle in which ``N <= T``
-(as a signed difference), the drain reads slot ``N`` and ``N`` advances by one.
+(as a signed difference), the drain reads slot ``N`` and ``N`` advances by one,
+except that it waits one cycle when an insert reads the same SRAM bank in that
+cycle.
 
 An insert or reschedule for slot ``s`` is written to slot ``N + min(max(s - N,
 1), 511)``, with ``s - N`` as a signed 16-bit value, so it never lands in a
@@ -780,6 +796,7 @@ Partition ports
 ---------------
 
 Every bus between partitions starts at a register and ends at a register.
+The data of a bus with a valid bit is undefined while its valid is low.
 Partition reset inputs are synchronous, and the top drives them from one
 register each, so all partitions leave reset on the same edge.
 ``scan_in``/``scan_out`` are 5 bits at every level, chains 0 to 3 on

@@ -189,6 +189,17 @@ and wires are estimated from placement. Area is standard-cell area.
      - n/a
      - n/a
 
+   * - R010
+     - RTL of 42b6dee, bench as committed with this record
+     - all three
+     - bench at every level, 12 of 12 runs pass, the five survivors still pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
 Records
 -------
 
@@ -201,3 +212,4 @@ Records
 * R007_sched_signoff.rst: first whole sign-off of the routed scheduler, interrupted.
 * R008_rebuild_signoff.rst: port buffers held in repair, the SRAM power view, the scheduler's mirrored column, and whole sign-off of both partitions.
 * R009_signoff.rst: the recorded sign-off of every level, flat timing and the top's own drop analysis.
+* R010_bench.rst: testbench checks for the survivors of the last mutant draw, the model's records around an enable, and pacing to the cycle.

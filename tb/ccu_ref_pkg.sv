@@ -6,6 +6,7 @@ package ccu_ref_pkg;
 
   localparam int     DESTS          = SLICES * 256;
   localparam int     MAX_CANDIDATES = 16;
+  localparam int     MAX_CHOICES    = 8;
   localparam longint FAR            = 64'sd1 << 40;
   localparam int     GAP_MIN        = 16;
   localparam int     GAP_MAX        = 8191;
@@ -144,6 +145,9 @@ package ccu_ref_pkg;
     bit     ewma_known[DESTS];
     int     alpha[DESTS];
     int     rtt[DESTS];
+    int     ewma_extra[DESTS];
+    int     alpha_extra[DESTS][MAX_CHOICES];
+    int     rtt_extra[DESTS][MAX_CHOICES];
     int     previous_gap_low[DESTS];
     int     previous_gap_high[DESTS];
     longint previous_gap_until[DESTS];
@@ -174,7 +178,7 @@ package ccu_ref_pkg;
       record_latency_min = 2;
       record_latency_max = 32;
       notice_latency_max = 32;
-      pace_tolerance     = 1;
+      pace_tolerance     = 0;
       reset(0);
     endfunction
 
@@ -210,6 +214,7 @@ package ccu_ref_pkg;
         ewma_known[d]         = 0;
         alpha[d]              = 0;
         rtt[d]                = 0;
+        ewma_extra[d]         = 0;
         previous_gap_low[d]   = GAP_MIN;
         previous_gap_high[d]  = GAP_MAX;
         previous_gap_until[d] = -FAR;
@@ -367,6 +372,7 @@ package ccu_ref_pkg;
           ewma_known[dest]         = 1;
           alpha[dest]              = 0;
           rtt[dest]                = 0;
+          ewma_extra[dest]         = 0;
           word_touched[dest]       = 1;
           previous_gap_until[dest] = -FAR;
           departure_known[dest]    = 1;
@@ -396,8 +402,10 @@ package ccu_ref_pkg;
       disable_until[dest] = cycle;
     endfunction
 
-    // Feedback record registered at the given cycle number
-    function void record(int dest, int rx_ts, int tx_ts, bit ce, longint cycle);
+    // Feedback record registered at the given cycle number. A record that
+    // may have met its destination's enable or disable in progress is either
+    // dropped or applied, so the model keeps both outcomes (maybe).
+    function void record(int dest, int rx_ts, int tx_ts, bit ce, longint cycle, bit maybe = 0);
       int     slice;
       longint first;
       longint last;
@@ -415,12 +423,22 @@ package ccu_ref_pkg;
       int     new_gap_high;
       int     old_gap_low;
       int     old_gap_high;
-      int     rtt_new;
-      int     alpha_new;
+      int     choice_alpha[$];
+      int     choice_rtt[$];
+      int     next_alpha[$];
+      int     next_rtt[$];
+      longint old_low;
+      longint old_high;
       longint now_low;
       longint now_high;
       longint result_low;
       longint result_high;
+
+      // drop a record for a destination that is not enabled
+      if (!enabled[dest]) begin
+        if (cycle >= disable_until[dest]) return;
+        maybe = 1;
+      end
 
       slice = dest >> 8;
       first = cycle + record_latency_min;
@@ -428,11 +446,18 @@ package ccu_ref_pkg;
       word_touched[dest] = 1;
       gap_range(dest, old_gap_low, old_gap_high);
 
-      // mark fraction and RTT average
-      rtt_new   = rtt_next(rtt[dest], rx_ts, tx_ts);
-      alpha_new = alpha_next(alpha[dest], ce);
+      // mark fraction and RTT average of every outcome still open
+      choice_alpha.push_back(alpha[dest]);
+      choice_rtt.push_back(rtt[dest]);
+      for (int k = 0; k < ewma_extra[dest]; k++) begin
+        choice_alpha.push_back(alpha_extra[dest][k]);
+        choice_rtt.push_back(rtt_extra[dest][k]);
+      end
+      foreach (choice_alpha[c]) add_choice(next_alpha, next_rtt, alpha_next(choice_alpha[c], ce),
+                                           rtt_next(choice_rtt[c], rx_ts, tx_ts));
+      if (maybe) foreach (choice_alpha[c]) add_choice(next_alpha, next_rtt, choice_alpha[c], choice_rtt[c]);
 
-      // rate, last increase and gap for every candidate and period
+      // rate, last increase and gap for every outcome, candidate and period
       any_up      = 0;
       any_flat    = 0;
       any_shrink  = 0;
@@ -444,38 +469,35 @@ package ccu_ref_pkg;
       overflow    = 0;
       if (candidate_count[dest] > 0 && ewma_known[dest] && offset_known) begin
         periods(slice, first, last, plist);
-        for (int i = 0; i < candidate_count[dest]; i++) begin
-          foreach (plist[j]) begin
-            int  rate_value;
-            int  change;
-            bit  seen;
-            rate_value = rate_next(candidate_rate[dest][i], candidate_last[dest][i], rtt_new, alpha_new, ce,
-                                   plist[j], ai_step[slice], delay_target[slice]);
-            change = gap_of(rate_value) - gap_of(candidate_rate[dest][i]);
-            if (change > 0) begin
-              any_up = 1;
-              if (change < up_low) up_low = change;
-              if (change > up_high) up_high = change;
-            end else begin
-              any_flat = 1;
-            end
-            if (change < 0) any_shrink = 1;
-            if (gap_of(rate_value) < new_gap_low) new_gap_low = gap_of(rate_value);
-            if (gap_of(rate_value) > new_gap_high) new_gap_high = gap_of(rate_value);
-            seen = 0;
-            for (int k = 0; k < new_count; k++)
-              if (new_rate[k] == rate_value && new_last[k] == plist[j]) seen = 1;
-            if (!seen) begin
-              if (new_count < MAX_CANDIDATES) begin
-                new_rate[new_count] = rate_value;
-                new_last[new_count] = plist[j];
-                new_count++;
+        foreach (choice_alpha[c]) begin
+          int rtt_new;
+          int alpha_new;
+          rtt_new   = rtt_next(choice_rtt[c], rx_ts, tx_ts);
+          alpha_new = alpha_next(choice_alpha[c], ce);
+          for (int i = 0; i < candidate_count[dest]; i++) begin
+            foreach (plist[j]) begin
+              int  rate_value;
+              int  change;
+              rate_value = rate_next(candidate_rate[dest][i], candidate_last[dest][i], rtt_new, alpha_new, ce,
+                                     plist[j], ai_step[slice], delay_target[slice]);
+              change = gap_of(rate_value) - gap_of(candidate_rate[dest][i]);
+              if (change > 0) begin
+                any_up = 1;
+                if (change < up_low) up_low = change;
+                if (change > up_high) up_high = change;
               end else begin
-                overflow = 1;
+                any_flat = 1;
               end
+              if (change < 0) any_shrink = 1;
+              if (gap_of(rate_value) < new_gap_low) new_gap_low = gap_of(rate_value);
+              if (gap_of(rate_value) > new_gap_high) new_gap_high = gap_of(rate_value);
+              add_candidate(new_count, new_rate, new_last, overflow, rate_value, plist[j]);
             end
           end
         end
+        if (maybe)
+          for (int i = 0; i < candidate_count[dest]; i++)
+            add_candidate(new_count, new_rate, new_last, overflow, candidate_rate[dest][i], candidate_last[dest][i]);
       end else begin
         overflow = 1;
       end
@@ -493,12 +515,24 @@ package ccu_ref_pkg;
         end
       end
       if (ewma_known[dest]) begin
-        rtt[dest]   = rtt_new;
-        alpha[dest] = alpha_new;
+        if (next_alpha.size() > MAX_CHOICES + 1) begin
+          ewma_known[dest] = 0;
+          ewma_extra[dest] = 0;
+        end else begin
+          alpha[dest]      = next_alpha[0];
+          rtt[dest]        = next_rtt[0];
+          ewma_extra[dest] = next_alpha.size() - 1;
+          for (int k = 1; k < next_alpha.size(); k++) begin
+            alpha_extra[dest][k - 1] = next_alpha[k];
+            rtt_extra[dest][k - 1]   = next_rtt[k];
+          end
+        end
       end
 
       // departure; a pick may still see the entry from before this record
       if (departure_known[dest]) begin
+        old_low  = departure_low[dest];
+        old_high = departure_high[dest];
         if (cycle > unsettled_until[dest]) unsettled_low[dest] = departure_low[dest];
         else unsettled_low[dest] = min2(unsettled_low[dest], departure_low[dest]);
         unsettled_until[dest] = last + 8;
@@ -522,6 +556,28 @@ package ccu_ref_pkg;
           end
           if (any_shrink) departure_low[dest] = min2(departure_low[dest], now_low + new_gap_low);
         end
+        if (maybe) begin
+          departure_low[dest]  = min2(departure_low[dest], old_low);
+          departure_high[dest] = max2(departure_high[dest], old_high);
+        end
+      end
+    endfunction
+
+    function void add_choice(ref int alphas[$], ref int rtts[$], input int alpha_value, input int rtt_value);
+      foreach (alphas[k]) if (alphas[k] == alpha_value && rtts[k] == rtt_value) return;
+      alphas.push_back(alpha_value);
+      rtts.push_back(rtt_value);
+    endfunction
+
+    function void add_candidate(inout int count, inout int rates[MAX_CANDIDATES], inout int lasts[MAX_CANDIDATES],
+                                inout bit overflow, input int rate_value, input int last_value);
+      for (int k = 0; k < count; k++) if (rates[k] == rate_value && lasts[k] == last_value) return;
+      if (count < MAX_CANDIDATES) begin
+        rates[count] = rate_value;
+        lasts[count] = last_value;
+        count++;
+      end else begin
+        overflow = 1;
       end
     endfunction
 
@@ -680,14 +736,20 @@ package ccu_ref_pkg;
       else if (gap_read != gap_of(rate_read))
         fail($sformatf("destination 0x%03x gap %0d but rate %0d gives %0d", dest, gap_read, rate_read, gap_of(rate_read)));
 
-      // mark fraction and RTT average
+      // mark fraction and RTT average, one of the outcomes still open
       if (ewma_known[dest]) begin
-        if (alpha_read != alpha[dest])
-          fail($sformatf("destination 0x%03x mark fraction %0d, model %0d", dest, alpha_read, alpha[dest]));
-        if (rtt_read != rtt[dest])
-          fail($sformatf("destination 0x%03x RTT average %0d, model %0d", dest, rtt_read, rtt[dest]));
+        match = (alpha_read == alpha[dest] && rtt_read == rtt[dest]) ? 0 : -1;
+        list  = $sformatf(" %0d/%0d", alpha[dest], rtt[dest]);
+        for (int k = 0; k < ewma_extra[dest]; k++) begin
+          if (alpha_read == alpha_extra[dest][k] && rtt_read == rtt_extra[dest][k]) match = k + 1;
+          list = {list, $sformatf(" %0d/%0d", alpha_extra[dest][k], rtt_extra[dest][k])};
+        end
+        if (match < 0)
+          fail($sformatf("destination 0x%03x mark fraction/RTT average %0d/%0d, model one of%s", dest, alpha_read,
+                         rtt_read, list));
       end
       ewma_known[dest] = 1;
+      ewma_extra[dest] = 0;
       alpha[dest]      = alpha_read;
       rtt[dest]        = rtt_read;
 

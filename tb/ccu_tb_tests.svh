@@ -1363,8 +1363,6 @@
     for (int attempt = 0; attempt < 4; attempt++) begin
       other  = dest_of(2, 3 + 2 * attempt);
       second = dest_of(2, 4 + 2 * attempt);
-      pending_enable[other]      = 1;
-      pending_enable_from[other] = cycle;
       // an enable queued behind records of its own destination
       if (attempt >= 2) begin
         int id;
@@ -1372,6 +1370,8 @@
         wait_mark(id, number);
         other = dest_of(2, 3);
       end
+      pending_enable[other]      = 1;
+      pending_enable_from[other] = cycle;
       reg_write(3, SLICE_DEST_CTRL, {22'd0, 2'd1, 8'(other & 255)});
       if (attempt % 2) ring_access(3, 0, SLICE_DEST_CTRL, 0, status);
       ring_access(3, 1, SLICE_DEST_CTRL, {22'd0, 2'd1, 8'(second & 255)}, result);
@@ -1379,8 +1379,7 @@
                      (attempt % 2) ? $sformatf("pending bit %0d read back", status.data[0]) : "written",
                      result.sent, result.error ? "refused" : "accepted"));
       wait_cycles(80);
-      model.enable(other, pending_enable_from[other], cycle, 300, 4096);
-      pending_enable[other] = 0;
+      confirm_enable(other, cycle, 300, 4096);
       if (result.error) refused++;
       else model.enable(second, pending_enable_from[other], cycle, 300, 4096);
       reg_check(3, SLICE_DEST_CTRL, 0, "DEST_CTRL pending bit after 80 cycles");
@@ -1473,6 +1472,71 @@
 
   // Slot length
 
+  // Pacing to the cycle. A lone destination on its channel, with credits and
+  // an open window, is granted a fixed number of cycles after the drain reaches
+  // its departure slot. A grant notice moves the departure on by exactly one
+  // gap while the departure lies behind the present slot, so the grants from
+  // the second on keep SLOT_CYCLES cycles for every slot between their
+  // departures. A grant may still come late by one cycle, because the drain
+  // gives a calendar bank to an insert that reads it first, and by as many
+  // more as the gate spent on other grants just before it. The window closes
+  // after the last grant, and a probe then reads the last departure, from
+  // which the others follow.
+  task automatic pacing_to_the_cycle(input int dests[$], input int rates[$], input int grants);
+    int          limits[$];
+    longint      at[$];
+    int          blocked[$];
+    logic [63:0] word;
+    logic [3:0]  flags;
+    longint      departure;
+    longint      first_slot;
+    longint      slot;
+    longint      offset[$];
+    longint      earliest;
+    longint      latest;
+    int          gap;
+    int          late;
+    foreach (dests[i]) limits.push_back(int'(model.inflight[dests[i]]) + grants * FLIT_BYTES);
+    enable_list(dests, rates, limits);
+    foreach (dests[i]) wait_grant_count(dests[i], grants, (grants + 2) * 8192 / rates[i] * model.slot_cycles);
+    wait_cycles(60);
+    late = 0;
+    foreach (dests[i]) begin
+      probe(dests[i], 0, word, flags);
+      model.check_rate_word(dests[i], word, cycle);
+      gap       = gap_of(rates[i]);
+      departure = longint'(word[DEP_LSB +: DEP_W]);
+      at        = pace_history[dests[i]];
+      blocked   = pace_blocked[dests[i]];
+      if (at.size() != grants) begin
+        bench_fail($sformatf("destination 0x%03x: %0d grants recorded, expected %0d", dests[i], at.size(), grants));
+        continue;
+      end
+
+      // compare grant k + 1 (from 1) with the slot of departure k
+      offset.delete();
+      first_slot = floor_div(departure - longint'(grants - 1) * gap, 16);
+      earliest   = -FAR;
+      latest     = FAR;
+      for (int k = 1; k < grants; k++) begin
+        slot = floor_div(departure - longint'(grants - k) * gap, 16);
+        offset.push_back(at[k] - (slot - first_slot) * model.slot_cycles);
+        earliest = max2(earliest, offset[k - 1] - 1 - blocked[k]);
+        latest   = min2(latest, offset[k - 1]);
+      end
+      foreach (offset[k]) if (offset[k] > latest) late++;
+      if (earliest > latest) begin
+        string list;
+        list = "";
+        foreach (offset[k]) list = {list, $sformatf(" %0d", offset[k] - offset[0])};
+        bench_fail($sformatf("destination 0x%03x: grants %0d cycles off the pace of its departures (grant cycles against the departure slots, from the first:%s)",
+                             dests[i], earliest - latest, list));
+      end
+    end
+    note($sformatf("pacing to the cycle at SLOT_CYCLES %0d: %0d destinations with %0d grants each, %0d grants one cycle late",
+                   model.slot_cycles, dests.size(), grants - 1, late));
+  endtask
+
   task automatic test_slot_cycles();
     int     dests[$];
     int     rates[$];
@@ -1488,6 +1552,8 @@
     int     slowest_rates[$];
     int     slowest_limits[$];
     int     far[$];
+    int     pace_dests[$];
+    int     pace_rates[$];
     settings = '{2, 4, 8, 1};
 
     power_on(2.5);
@@ -1503,6 +1569,14 @@
     end
     wait (config_jobs == 0);
     start_grants();
+
+    // pace lone destinations on four channels, with fractional gaps
+    pace_dests = '{dest_of(0, 12), dest_of(1, 13), dest_of(2, 14), dest_of(3, 15)};
+    pace_rates = '{100, 77, 90, 64};
+    foreach (pace_dests[i]) pace_watch[pace_dests[i]] = 1;
+    pacing_to_the_cycle(pace_dests, pace_rates, 8);
+    foreach (pace_dests[i]) pace_watch[pace_dests[i]] = 0;
+
     dests  = '{dest_of(0, 6), dest_of(1, 7), dest_of(2, 8), dest_of(3, 9)};
     rates  = '{64, 128, 150, 100};
     limits = '{65536, 65536, 65536, 65536};
@@ -1755,7 +1829,108 @@
     audit_list(ladder);
     ring_period = 2.5;
 
+    // send records around enables in progress
+    enable_meets_records(0, 40, 24);
+
     final_checks(audit);
+  endtask
+
+  // Records that meet an enable in progress. Each trial enables a fresh
+  // destination and sends three records for it, the first of them one cycle
+  // later against the enable write in every trial, so the sweep moves them from
+  // before the enable takes effect to the cycles in which the enable is in the
+  // rate pipeline. A record taken before the enable is dropped, and one taken
+  // after it waits for the enable and applies to its new word, so the records
+  // applied are always the last ones sent.
+  task automatic enable_meets_records(input int slice, input int first_index, input int trials);
+    int           samples[3];
+    bit           marks[3];
+    int           delays[3];
+    int           expect_alpha[4];
+    int           expect_rtt[4];
+    int           dest;
+    int           id;
+    int           applied;
+    int           previous_applied;
+    int           outcomes[4];
+    longint       start;
+    longint       numbers[3];
+    logic [31:0]  value;
+    logic [63:0]  word;
+    logic [3:0]   flags;
+    int           polls;
+    ring_result_t result;
+    samples = '{160, 800, 3200};
+    marks   = '{1, 0, 1};
+    delays  = '{0, 3, 7};
+    outcomes = '{0, 0, 0, 0};
+    previous_applied = -1;
+
+    // predict each outcome by the number of records applied
+    for (int count = 0; count < 4; count++) begin
+      expect_alpha[count] = 0;
+      expect_rtt[count]   = 0;
+      for (int r = 3 - count; r < 3; r++) begin
+        expect_alpha[count] = alpha_next(expect_alpha[count], marks[r]);
+        expect_rtt[count]   = rtt_next(expect_rtt[count], samples[r], 0);
+      end
+    end
+
+    ring_period = 0.7;
+    if (rate_shadow[slice] != 64) begin
+      reg_write(slice + 1, SLICE_DEST_RATE, 64);
+      rate_shadow[slice] = 64;
+    end
+    if (limit_shadow[slice] != 512) begin
+      reg_write(slice + 1, SLICE_DEST_LIMIT, 512);
+      limit_shadow[slice] = 512;
+    end
+
+    for (int trial = 0; trial < trials; trial++) begin
+      dest  = dest_of(slice, first_index + trial);
+      start = cycle;
+      foreach (delays[r]) push_mark(dest, samples[r], marks[r], start + 8 + delays[r], 1, id);
+      pending_enable[dest]      = 1;
+      pending_enable_from[dest] = cycle;
+      wait_cycles(trials - trial);
+      ring_access(slice + 1, 1, SLICE_DEST_CTRL, {22'd0, 2'd1, 8'(dest & 255)}, result);
+      if (result.error || result.dropped) bench_fail($sformatf("enable of destination 0x%03x refused", dest));
+      value = 32'h1;
+      polls = 0;
+      while (value[0] && polls < 8) begin
+        reg_read(slice + 1, SLICE_DEST_CTRL, value);
+        polls++;
+      end
+      if (value[0]) bench_fail($sformatf("enable of destination 0x%03x still pending", dest));
+      if (pending_enable[dest]) confirm_enable(dest, cycle, rate_shadow[slice], limit_shadow[slice]);
+      wait_mark(id, numbers[2]);
+      for (int r = 0; r < 2; r++) numbers[r] = mark_number_of[(id - 2 + r) & 1023];
+      wait_cycles(40);
+
+      // check that the records applied are the last ones sent
+      probe(dest, 0, word, flags);
+      applied = -1;
+      for (int count = 0; count < 4; count++)
+        if (int'(word[ALPHA_LSB +: ALPHA_W]) == expect_alpha[count] && int'(word[RTT_LSB +: RTT_W]) == expect_rtt[count])
+          applied = count;
+      note($sformatf("enable of 0x%03x written in cycles %0d to %0d, records registered in cycles %0d, %0d and %0d: %0d applied",
+                     dest, result.sent, result.answered, numbers[0], numbers[1], numbers[2], applied));
+      if (applied < 0)
+        bench_fail($sformatf("destination 0x%03x: mark fraction %0d and RTT average %0d match no outcome of the records sent around its enable",
+                             dest, word[ALPHA_LSB +: ALPHA_W], word[RTT_LSB +: RTT_W]));
+      else outcomes[applied]++;
+      if (applied >= 0 && applied < previous_applied)
+        bench_fail($sformatf("destination 0x%03x: %0d records applied, fewer than the %0d of an earlier trial whose records came sooner after the enable",
+                             dest, applied, previous_applied));
+      if (applied >= 0) previous_applied = applied;
+      model.check_rate_word(dest, word, cycle);
+      model.check_flags(dest, flags);
+    end
+    note($sformatf("records around an enable: %0d trials with none applied, %0d with one, %0d with two, %0d with all three",
+                   outcomes[0], outcomes[1], outcomes[2], outcomes[3]));
+    if (outcomes[3] == 0) bench_fail("no trial applied every record that followed the enable");
+    if (outcomes[0] + outcomes[1] + outcomes[2] == 0) bench_fail("no trial had a record taken before the enable");
+    ring_period = 2.5;
   endtask
 
   // Grant and acknowledgment bursts
@@ -2009,6 +2184,108 @@
     set_slot_cycles(2);
   endtask
 
+  // A window bank at its reservation limit. Grants close a window of bank 1
+  // in every cycle, so no status update leaves the slice while acknowledgments
+  // reopen windows of bank 0, until the queue of updates and the operations
+  // that may still add to it reach the limit. An enable of a destination in
+  // bank 1 is written in the middle of the grant burst. When the burst ends,
+  // the waiting acknowledgment and the enable take their banks in one cycle.
+  // Every window change must still reach the scheduler, so each reopened
+  // window and the enabled destination are granted once their channels get a
+  // credit, and no closed window is granted.
+  task automatic reservation_limit(input int slice, inout int audit[$]);
+    int           opened[$];
+    int           closing[$];
+    int           rates[$];
+    int           limits[$];
+    int           target;
+    int           single[$];
+    int           id;
+    longint       counts[$];
+    longint       closing_counts[$];
+    longint       start;
+    longint       number;
+    ring_result_t result;
+
+    // give bank 0 (VC 0) and bank 1 (VC 1) one flit of window each
+    for (int local_id = 0; local_id < DESTS_PER_SLICE; local_id += 8) begin
+      opened.push_back(slice * 256 + local_id);
+      closing.push_back(slice * 256 + local_id + 1);
+    end
+    target = -1;
+    for (int local_id = 3; local_id < DESTS_PER_SLICE && target < 0; local_id += 8)
+      if (!model.ever_enabled[slice * 256 + local_id]) target = slice * 256 + local_id;
+    if (target < 0) begin
+      bench_fail($sformatf("slice %0d has no destination on VC 3 left to enable", slice));
+      return;
+    end
+    foreach (opened[i]) begin
+      rates.push_back(4095);
+      limits.push_back(int'(model.inflight[opened[i]]) + FLIT_BYTES);
+    end
+    enable_list(opened, rates, limits);
+    rates.delete();
+    limits.delete();
+    foreach (closing[i]) begin
+      rates.push_back(4095);
+      limits.push_back(int'(model.inflight[closing[i]]) + FLIT_BYTES);
+    end
+    enable_list(closing, rates, limits);
+    if (rate_shadow[slice] != 4095) begin
+      reg_write(slice + 1, SLICE_DEST_RATE, 4095);
+      rate_shadow[slice] = 4095;
+    end
+    if (limit_shadow[slice] != int'(model.inflight[target]) + FLIT_BYTES) begin
+      reg_write(slice + 1, SLICE_DEST_LIMIT, int'(model.inflight[target]) + FLIT_BYTES);
+      limit_shadow[slice] = int'(model.inflight[target]) + FLIT_BYTES;
+    end
+
+    // close the windows of bank 0 with one grant each
+    foreach (opened[i]) counts.push_back(grant_count[opened[i]]);
+    wait_due(opened, 40);
+    grant_each(opened, counts);
+    wait_due(opened, 40);
+    wait_due(closing, 40);
+
+    // reopen bank 0 while grants close bank 1, and enable in between
+    foreach (closing[i]) closing_counts.push_back(grant_count[closing[i]]);
+    start = cycle;
+    foreach (opened[i]) push_ack(opened[i], FLIT_BYTES, start + 2, 1, id);
+    fork
+      grant_burst(1, closing);
+      begin
+        wait_cycles(8);
+        pending_enable[target]      = 1;
+        pending_enable_from[target] = cycle;
+        ring_access(slice + 1, 1, SLICE_DEST_CTRL, {22'd0, 2'd1, 8'(target & 255)}, result);
+        if (result.error || result.dropped) bench_fail($sformatf("enable of destination 0x%03x refused", target));
+      end
+    join
+    wait_ack(id, number);
+    note($sformatf("slice %0d: %0d grants closed bank 1 windows from cycle %0d, %0d acknowledgments reopened bank 0 windows by cycle %0d, enable of 0x%03x written in cycles %0d to %0d",
+                   slice, closing.size(), start, opened.size(), number, target, result.sent, result.answered));
+    reg_check(slice + 1, SLICE_DEST_CTRL, 0, "DEST_CTRL pending bit after the enable at the reservation limit");
+    if (pending_enable[target]) confirm_enable(target, cycle, rate_shadow[slice], limit_shadow[slice]);
+
+    // grant each reopened window and the enabled destination once
+    counts.delete();
+    foreach (opened[i]) counts.push_back(grant_count[opened[i]]);
+    wait_due(opened, 40);
+    grant_each(opened, counts);
+    single.push_back(target);
+    counts.delete();
+    counts.push_back(grant_count[target]);
+    wait_due(single, 40);
+    grant_each(single, counts);
+    foreach (closing[i]) count_grants(closing[i], closing_counts[i] + 1, "window closed at the reservation limit");
+    audit.push_back(opened[0]);
+    audit.push_back(closing[closing.size() - 1]);
+    audit.push_back(target);
+    single.push_back(opened[opened.size() - 1]);
+    single.push_back(closing[0]);
+    audit_list(single);
+  endtask
+
   task automatic test_bursts();
     int layout_slice[7];
     int layout_group[7];
@@ -2059,6 +2336,8 @@
     retire_waiting(everyone);
     check_credits();
     for (int s = SLICES - 1; s >= 0; s--) window_queue_burst(s, 3, audit);
+    check_credits();
+    for (int s = SLICES - 1; s >= 0; s--) reservation_limit(s, audit);
     check_credits();
     ring_period = 2.5;
     packer_hold = 0;

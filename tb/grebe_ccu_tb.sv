@@ -165,6 +165,13 @@ module grebe_ccu_tb;
     longint granted;
   } ack_debt_t;
 
+  typedef struct {
+    int     rx_ts;
+    int     tx_ts;
+    bit     ce;
+    longint number;
+  } held_record_t;
+
   mark_item_t mark_queue[$];
   mark_item_t mark_current;
   bit         mark_busy;
@@ -235,16 +242,25 @@ module grebe_ccu_tb;
   int         burst_waiting;
   bit         burst_member[DESTS];
 
+  // grant cycles of destinations whose pacing is checked to the cycle, each
+  // with the number of cycles just before it that carried other grants
+  bit         pace_watch[DESTS];
+  longint     pace_history[DESTS][$];
+  int         pace_blocked[DESTS][$];
+  longint     last_any_grant;
+  int         grant_streak;
+
   // reactive mark on a grant
   int         react_dest;
   int         react_delay;
   mark_item_t react_item;
 
-  // pending enables and slice register shadows
-  bit         pending_enable[DESTS];
-  longint     pending_enable_from[DESTS];
-  int         rate_shadow[SLICES];
-  int         limit_shadow[SLICES];
+  // pending enables, the records that met them, and slice register shadows
+  bit           pending_enable[DESTS];
+  longint       pending_enable_from[DESTS];
+  held_record_t held_records[DESTS][$];
+  int           rate_shadow[SLICES];
+  int           limit_shadow[SLICES];
 
   // parallel jobs of the runs
   int         enable_jobs;
@@ -332,6 +348,8 @@ module grebe_ccu_tb;
     recovery_checked    = 0;
     burst_channel       = -1;
     burst_waiting       = 0;
+    last_any_grant      = -FAR;
+    grant_streak        = 0;
     react_dest          = -1;
     react_delay         = 0;
     liveness_on         = 1;
@@ -387,10 +405,14 @@ module grebe_ccu_tb;
     end
     for (int d = 0; d < DESTS; d++) begin
       burst_member[d]        = 0;
+      pace_watch[d]          = 0;
+      pace_history[d].delete();
+      pace_blocked[d].delete();
       grant_count[d]         = 0;
       last_grant_cycle[d]    = -FAR;
       pending_enable[d]      = 0;
       pending_enable_from[d] = 0;
+      held_records[d].delete();
     end
     for (int s = 0; s < SLICES; s++) begin
       rate_shadow[s]            = DEST_RATE_RESET;
@@ -535,15 +557,18 @@ module grebe_ccu_tb;
       burst_member[dest] = 0;
       burst_waiting--;
     end
-    if (pending_enable[dest]) begin
-      model.enable(dest, pending_enable_from[dest], cycle, rate_shadow[slice], limit_shadow[slice]);
-      pending_enable[dest] = 0;
-    end
+    if (pending_enable[dest]) confirm_enable(dest, cycle, rate_shadow[slice], limit_shadow[slice]);
     if (dest == trace_dest)
       note($sformatf("trace: grant 0x%03x, model departure %0d..%0d (slots %0d..%0d), slot now %0d, inflight %0d limit %0d",
                      dest, model.departure_low[dest], model.departure_high[dest], floor_div(model.departure_low[dest], 16),
                      floor_div(model.departure_high[dest], 16), model.slot_at(cycle), model.inflight[dest], model.limit[dest]));
     model.grant(dest, cycle);
+    grant_streak   = (last_any_grant == cycle - 1) ? grant_streak + 1 : 1;
+    last_any_grant = cycle;
+    if (pace_watch[dest]) begin
+      pace_history[dest].push_back(cycle);
+      pace_blocked[dest].push_back(grant_streak - 1);
+    end
     grant_count[dest]++;
     last_grant_cycle[dest]         = cycle;
     slice_last_grant_dest[slice]   = dest;
@@ -658,7 +683,24 @@ module grebe_ccu_tb;
       end
       return;
     end
-    if (item.tracked && model_active) model.record(item.dest, item.rx_ts, item.tx_ts, item.ce, number);
+    if (item.tracked && model_active) begin
+      if (pending_enable[item.dest])
+        held_records[item.dest].push_back('{rx_ts: item.rx_ts, tx_ts: item.tx_ts, ce: item.ce, number: number});
+      else
+        model.record(item.dest, item.rx_ts, item.tx_ts, item.ce, number);
+    end
+  endfunction
+
+  // The enable took effect between its start and the given cycle. A record
+  // registered meanwhile was dropped if it came before the enable, and
+  // applied after it otherwise.
+  function void confirm_enable(int dest, longint last, int rate, int limit);
+    model.enable(dest, pending_enable_from[dest], last, rate, limit);
+    foreach (held_records[dest][i])
+      model.record(dest, held_records[dest][i].rx_ts, held_records[dest][i].tx_ts, held_records[dest][i].ce,
+                   held_records[dest][i].number, 1);
+    held_records[dest].delete();
+    pending_enable[dest] = 0;
   endfunction
 
   function mark_item_t generate_mark();
@@ -998,10 +1040,7 @@ module grebe_ccu_tb;
       polls++;
     end
     if (value[0]) bench_fail($sformatf("DEST_CTRL command for destination 0x%03x still pending", dest));
-    if (command == 1 && pending_enable[dest]) begin
-      model.enable(dest, pending_enable_from[dest], cycle, rate_shadow[dest >> 8], limit_shadow[dest >> 8]);
-      pending_enable[dest] = 0;
-    end
+    if (command == 1 && pending_enable[dest]) confirm_enable(dest, cycle, rate_shadow[dest >> 8], limit_shadow[dest >> 8]);
     if (command == 2) model.disable_done(dest, cycle);
   endtask
 
