@@ -205,6 +205,19 @@ proc remove_dead_drivers {net} {
   }
 }
 
+# Count the violations in a report of the detailed router
+proc drc_count {file} {
+  set count 0
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr count
+    }
+  }
+  close $in
+  return $count
+}
+
 # Write a stage's timing, limit and area reports, and print its figures
 # Setup is judged at the slow corner and hold at every loaded corner.
 proc report_stage {name} {

@@ -30,15 +30,15 @@ proc net_pins {} {
 set before [cell_states]
 set pins_before [net_pins]
 
-# Repair limits, setup and hold to the flow's margins
+# Repair limits, setup and hold to the stage's own margins
 # Fill comes out first so that new and resized cells find room, and the
 # routes of what changes are updated when the session ends.
 remove_fillers
 global_route -start_incremental
 repair_design
 hold_port_buffers
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin
 release_port_buffers
 detailed_placement
 set after [cell_states]
@@ -91,6 +91,15 @@ global_route -end_incremental -congestion_iterations 50
 # Route what changed, then fill again and count the router's findings
 set changes [expr {[llength $added] + [llength $removed] + [llength $resized] + [llength $moved]}]
 if {$changes} {
+  detailed_route -output_drc $reports/5_5_route_drc.rpt -bottom_routing_layer M1 \
+    -top_routing_layer [lindex $signal_layers end] -verbose 1
+}
+
+# Route once more where violations are left
+# A new buffer wedged between the grid's rails and a neighbour can leave a
+# knot on M1 that a second call, starting afresh around it, unties.
+if {$changes && [drc_count $reports/5_5_route_drc.rpt]} {
+  puts "eco: [drc_count $reports/5_5_route_drc.rpt] violations left, routing again"
   detailed_route -output_drc $reports/5_5_route_drc.rpt -bottom_routing_layer M1 \
     -top_routing_layer [lindex $signal_layers end] -verbose 1
 }

@@ -10,17 +10,6 @@ detailed_route -output_drc $reports/5_3_route_drc.rpt -bottom_routing_layer M1 \
 # Route once more from the wires laid where violations are left
 # A few knots at crowded SRAM pins and cells can outlast the first call's
 # rounds, and a second call starts its search afresh around them.
-proc drc_count {file} {
-  set count 0
-  set in [open $file]
-  while {[gets $in line] >= 0} {
-    if {[string match "violation type:*" $line]} {
-      incr count
-    }
-  }
-  close $in
-  return $count
-}
 set left [drc_count $reports/5_3_route_drc.rpt]
 if {$left} {
   puts "route: $left violations left, routing again"

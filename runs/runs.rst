@@ -200,6 +200,51 @@ and wires are estimated from placement. Area is standard-cell area.
      - n/a
      - n/a
 
+   * - R011
+     - 338c0c4
+     - ccu_slice
+     - routed with the SRAM columns at the core's edges, whole sign-off SIGNOFF PASS
+     - +46.1
+     - 0
+     - +19.4 (FF)
+     - 0 tracks
+     - 0
+     - 2,834
+
+   * - R011
+     - 338c0c4
+     - ccu_sched
+     - routed with the SRAM columns at the core's edges, whole sign-off SIGNOFF FAIL on the area goal (11,311 um2)
+     - +49.8
+     - 0
+     - +19.8 (FF)
+     - 0 tracks
+     - 0
+     - 4,718
+
+   * - R011
+     - f212ebd
+     - grebe_ccu
+     - routed with M6 free over the partitions, not signed off
+     - +74.2 (flow)
+     - 0
+     - +22.7 (FF, flow)
+     - 4 tracks (adjusted capacity)
+     - 0
+     - 2,297 of its own
+
+   * - R012
+     - 338c0c4
+     - all three
+     - ECO stage on the routed database: hold buffers to the 20 ps margin, no router violation left
+     - +32.4, +45.9, +99.1 (flow)
+     - 0
+     - +20.0, +20.6, +21.9 (FF, flow)
+     - n/a
+     - 0
+     - 2,834, 4,718, 2,242
+
+
 Records
 -------
 
@@ -213,3 +258,5 @@ Records
 * R008_rebuild_signoff.rst: port buffers held in repair, the SRAM power view, the scheduler's mirrored column, and whole sign-off of both partitions.
 * R009_signoff.rst: the recorded sign-off of every level, flat timing and the top's own drop analysis.
 * R010_bench.rst: testbench checks for the survivors of the last mutant draw, the model's records around an enable, and pacing to the cycle.
+* R011_route_overflow.rst: where global routing overflowed and the floorplan and routing fixes.
+* R012_eco_stage.rst: the ECO stage on the routed database.

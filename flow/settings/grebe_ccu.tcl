@@ -63,6 +63,14 @@ set clock_pad_buffer BUFx2_ASAP7_75t_R
 set setup_margin 10
 set hold_margin 20
 
+# Margins of the ECO on the routed database, in ps
+# The ECO mends what would fail sign-off, with 5 ps of hold for the small
+# difference between the flow's extraction and sign-off's. Padding every
+# path up to the flow's own 20 ps again took 1,572 cells at the top and left
+# M1 knots under the new buffers that detailed routing could not untie.
+set eco_setup_margin 0
+set eco_hold_margin 5
+
 # Global routing capacity kept back on every signal layer
 set routing_adjustment 0.25
 
