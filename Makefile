@@ -240,10 +240,11 @@ include flow/checks.mk
 include flow/signoff_scripts.mk
 
 # Every level to GDS with its hand-off views, then the project's own checks
-# and the sign-off of each level, partitions first, one run at a time
-# Each run applies the release bars, so an open item fails it, and records
-# its figures in runs/signoff.csv.
-.PHONY: signoff handoff
+# and the sign-off of each level, partitions first, one run at a time, each
+# recording its figures in runs/signoff.csv
+# The release runs each level again under the release bars, which also
+# compare the figures with that record, so they follow a recorded sign-off.
+.PHONY: signoff release handoff
 handoff:
 	$(MAKE) --no-print-directory gds views image files LEVEL=ccu_slice
 	$(MAKE) --no-print-directory gds views image files LEVEL=ccu_sched
@@ -253,6 +254,12 @@ signoff: handoff signoff_inputs
 	$(MAKE) --no-print-directory signoff_scripts
 	$(MAKE) --no-print-directory flat_timing_routed clock_report
 	status=0; for level in ccu_slice ccu_sched grebe_ccu; do \
-	  signoff run signoff/$$level.toml -j 8 --release --record || status=1; \
+	  signoff run signoff/$$level.toml -j 8 --record || status=1; \
+	done; \
+	exit $$status
+
+release:
+	status=0; for level in ccu_slice ccu_sched grebe_ccu; do \
+	  signoff run signoff/$$level.toml -j 8 --release || status=1; \
 	done; \
 	exit $$status
