@@ -72,6 +72,18 @@ dict for {name names} [net_pins] {
     dict set touched $name 1
   }
 }
+
+# Add the nets that the settings name for a new route, each for a fault that
+# sign-off found at its wires and the router's own rules do not cover
+if {[info exists eco_reroute_nets]} {
+  foreach {name reason} $eco_reroute_nets {
+    if {[$block findNet $name] eq "NULL"} {
+      error "eco: no net $name to route again"
+    }
+    puts "eco: routing $name again: $reason"
+    dict set touched $name 1
+  }
+}
 foreach name [concat $resized $moved] {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
@@ -89,7 +101,7 @@ foreach name [dict keys $touched] {
 global_route -end_incremental -congestion_iterations 50
 
 # Route what changed, then fill again and count the router's findings
-set changes [expr {[llength $added] + [llength $removed] + [llength $resized] + [llength $moved]}]
+set changes [expr {[llength $added] + [llength $removed] + [llength $resized] + [llength $moved] + [dict size $touched]}]
 if {$changes} {
   detailed_route -output_drc $reports/5_5_route_drc.rpt -bottom_routing_layer M1 \
     -top_routing_layer [lindex $signal_layers end] -verbose 1
