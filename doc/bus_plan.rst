@@ -133,38 +133,37 @@ As routed
 ~~~~~~~~~
 
 The table below gives each bus as the top's routed layout has it, from the
-layouts of commit ae8d6dc. The length is that of the bus's longest bit, summed
-over every net of the top from the sending pin to the receiving pin through the
-top's repeaters. Each net counts whole, with its branches to other slices, and
-the wiring inside the partitions is not counted. The layers and the repeaters
-are those of that bit. A station is a register of the top between two
-partition pins. Where one end of a bus is the top's own logic, a station there
-cannot be told from the top's own register, so the column reads n/a. The ring's
-longest bit includes the hop from the top's node to slice 0 and the scheduler's
-hop to the die's pins.
+layouts of release 1.0 (commit ba9ba69). The length is that of the bus's
+longest bit, summed over every net of the top from the sending pin to the
+receiving pin through the top's repeaters. Each net counts whole, with its
+branches to other slices, and the wiring inside the partitions is not counted.
+The layers and the repeaters are those of that bit. A station is a register of
+the top between two partition pins. Where one end of a bus is the top's own
+logic, a station there cannot be told from the top's own register, so the
+column reads n/a. The ring's longest bit includes the hop from the top's node
+to slice 0 and the scheduler's hop to the die's pins.
 
 .. csv-table:: Buses as routed
    :header: "Bus", "Width a slice", "Stations", "Feedthroughs", "Longest bit", "Length (um)", "Wire on each layer (um)", "Repeaters"
 
-   "top to ``mark_in_*``", 58, "n/a", "none", "top to u_slice2/mark_in_data[38]", 41.6, "M1 1.5, M2 20.6, M3 11.7, M4 4.2, M5 0.2, M6 3.4", 3
-   "``mark_in_credit`` to top", 1, "n/a", "none", "u_slice2/mark_in_credit to top", 38.4, "M2 9.1, M3 6.2, M4 21.7, M5 1.5", 1
-   "top to ``ack_in_*``", 29, "n/a", "none", "top to u_slice0/ack_in_data[17]", 94.4, "M2 13.1, M3 7.3, M4 26.5, M5 4.0, M6 43.4", 5
-   "``ack_in_credit`` to top", 1, "n/a", "none", "u_slice0/ack_in_credit to top", 60.2, "M2 24.5, M3 2.7, M4 27.9, M5 2.5, M6 2.7", 2
-   "``slice_grant_*`` to ``grant_in_*``", 9, 0, "none", "u_sched/slice_grant_local[5] to u_slice0/grant_in_local[5]", 352.9, "M1 1.4, M2 114.4, M3 11.2, M4 72.1, M5 7.4, M6 145.3, M7 1.2", 13
-   "``slice_due_*`` to ``due_in_*``", 9, 0, "none", "u_sched/slice_due_local[0] to u_slice0/due_in_local[0]", 342.8, "M1 0.2, M2 92.6, M3 7.4, M4 91.1, M5 7.0, M6 139.8, M7 4.7", 12
-   "``time_out`` to ``time_in``", 16, 0, "none", "u_sched/time_out[13] to u_slice0/time_in[13]", 327.4, "M1 0.2, M2 46.7, M3 13.7, M4 93.5, M5 18.5, M6 144.9, M7 9.9", 13
-   "``sched_out_*`` to ``sched_in_*``", 26, 0, "none", "u_slice0/sched_out_local[1] to u_sched/sched_in_local[1]", 347.5, "M2 102.1, M3 11.9, M4 91.5, M5 12.1, M6 117.4, M7 12.5", 11
-   "``sched_in_credit`` to ``sched_out_credit``", 1, 0, "none", "u_sched/sched_in_credit[0] to u_slice0/sched_out_credit", 339.0, "M1 0.4, M2 73.7, M3 10.4, M4 84.1, M5 9.3, M6 157.3, M7 3.8", 12
-   "``window_out_*`` to ``window_in_*``", 10, 0, "none", "u_slice0/window_out_local[7] to u_sched/window_in_local[7]", 335.7, "M1 0.7, M2 104.7, M3 10.4, M4 89.8, M5 9.1, M6 117.6, M7 3.4", 11
-   "``ring_out_*`` to ``ring_in_*``", 49, 0, "none", "top to u_slice0/ring_in_data[21]", 14.9, "M2 1.4, M3 11.5, M4 2.0", 1
+   "top to ``mark_in_*``", 58, "n/a", "none", "top to u_slice3/mark_in_data[25]", 76.9, "M2 2.7, M3 11.8, M4 27.7, M5 16.3, M6 18.4", 5
+   "``mark_in_credit`` to top", 1, "n/a", "none", "u_slice3/mark_in_credit to top", 32.8, "M2 0.4, M3 5.9, M4 25.1, M5 1.3", 1
+   "top to ``ack_in_*``", 29, "n/a", "none", "top to u_slice3/ack_in_data[1]", 75.3, "M2 30.1, M3 3.1, M4 11.9, M5 7.2, M6 20.9, M7 2.0", 4
+   "``ack_in_credit`` to top", 1, "n/a", "none", "u_slice3/ack_in_credit to top", 64.9, "M2 9.5, M3 9.8, M4 23.3, M5 7.0, M6 15.3", 3
+   "``slice_grant_*`` to ``grant_in_*``", 9, 0, "none", "u_sched/slice_grant_local[4] to u_slice0/grant_in_local[4]", 373.0, "M1 0.2, M2 64.7, M3 16.5, M4 115.1, M5 22.4, M6 150.7, M7 3.5", 14
+   "``slice_due_*`` to ``due_in_*``", 9, 0, "none", "u_sched/slice_due_valid[0] to u_slice0/due_in_valid", 373.8, "M1 0.4, M2 79.1, M3 35.0, M4 131.5, M5 14.0, M6 113.6, M7 0.3", 15
+   "``time_out`` to ``time_in``", 16, 0, "none", "u_sched/time_out[10] to u_slice0/time_in[10]", 346.9, "M1 0.2, M2 37.2, M3 37.9, M4 132.9, M5 15.8, M6 113.1, M7 9.9", 15
+   "``sched_out_*`` to ``sched_in_*``", 26, 0, "none", "u_slice0/sched_out_local[2] to u_sched/sched_in_local[2]", 361.7, "M1 0.8, M2 82.5, M3 27.8, M4 96.5, M5 15.0, M6 134.7, M7 4.3", 13
+   "``sched_in_credit`` to ``sched_out_credit``", 1, 0, "none", "u_sched/sched_in_credit[0] to u_slice0/sched_out_credit", 337.8, "M1 0.1, M2 20.9, M3 6.5, M4 154.5, M5 8.3, M6 143.3, M7 4.3", 12
+   "``window_out_*`` to ``window_in_*``", 10, 0, "none", "u_slice0/window_out_open to u_sched/window_in_open[0]", 359.3, "M1 0.7, M2 89.6, M3 24.2, M4 90.2, M5 20.7, M6 128.5, M7 5.4", 12
+   "``ring_out_*`` to ``ring_in_*``", 49, 0, "none", "top to u_slice0/ring_in_data[21]", 15.5, "M2 1.9, M3 3.1, M4 0.4, M5 8.6, M6 1.5", 1
 
 Every bus has its planned width, no bus between two partitions has a station,
-and no bus has a feedthrough. In these layouts the buses between the scheduler
-and the slices run in the spine below the partitions, on M2 and M4 nearly as
-much as on M6, because the partitions' abstracts still blocked M6 over the
-partitions. Their longest bits (between the scheduler and slice 0) are 327 to
-353 um long with 11 to 13 repeaters, inside the 450 um that the budget below
-allows for.
+and no bus has a feedthrough. The buses between the scheduler and the slices
+run on M6 over the partitions and come down into the spine and the channels
+for their repeaters, so they also use M2 and M4 there. Their longest bits
+(between the scheduler and slice 0) are 338 to 374 um long with 12 to 15
+repeaters, inside the 450 um that the budget below allows for.
 
 When the top's latest layout is routed, ``make bus_plan`` prints the rows of
 this table as its lines that begin with three spaces, and you can paste them
@@ -306,29 +305,29 @@ extracted parasitics, the partitions' at each instance, and times the top's
 constraints in each mode. It lists the worst slack of the paths through each
 bus's partition pins. Setup is timed at the slow corner, and hold at the slow
 and fast corners. Hold does not depend on the period, so both modes give the
-same hold figures. The table below comes from the layouts of commit ae8d6dc,
-with its rows in the order of the budget table. Every bus meets setup and hold
-in both modes with at least 30 ps to spare. No path runs through ``slice_id``,
-because tie cells drive it.
+same hold figures. The table below comes from the layouts of release 1.0
+(commit ba9ba69), with its rows in the order of the budget table. Every bus
+meets setup and hold in both modes with at least 33 ps to spare. No path runs
+through ``slice_id``, because tie cells drive it.
 
 .. csv-table:: Worst flat slack by bus (ps)
    :header: "Bus", "func setup, slow", "func hold, slow", "func hold, fast", "shift setup, slow", "shift hold, slow", "shift hold, fast"
 
-   "top to ``mark_in_*``", 749.2, 161.9, 60.6, 9544.2, 161.9, 60.6
-   "``mark_in_credit`` to top", 793.3, 126.4, 55.3, 9588.3, 126.4, 55.3
-   "top to ``ack_in_*``", 630.3, 171.4, 68.7, 9425.3, 171.4, 68.7
-   "``ack_in_credit`` to top", 754.6, 157.2, 68.6, 9549.6, 157.2, 68.6
-   "``slice_grant_*`` to ``grant_in_*``", 180.1, 377.3, 180.8, 8975.1, 377.3, 180.8
-   "``slice_due_*`` to ``due_in_*``", 206.4, 404.4, 195.1, 9001.4, 404.4, 195.1
-   "``time_out`` to ``time_in``", 176.6, 349.3, 174.8, 8971.6, 349.3, 174.8
-   "``sched_out_*`` to ``sched_in_*``", 158.0, 390.3, 173.5, 8953.0, 390.3, 173.5
-   "``sched_in_credit`` to ``sched_out_credit``", 238.4, 420.9, 207.2, 9033.4, 420.9, 207.2
-   "``window_out_*`` to ``window_in_*``", 185.0, 424.5, 186.7, 8980.0, 424.5, 186.7
-   "``ring_out_*`` to ``ring_in_*``", 5696.1, 119.5, 56.2, 5696.1, 119.5, 56.2
-   "``core_rst_n``", 167.5, 166.6, 78.0, 8962.5, 166.6, 78.0
-   "``ring_rst_n``", 8658.6, 303.7, 138.9, 8658.6, 303.7, 138.9
-   "``grant_*``", 100.1, 138.8, 71.8, 3165.6, 138.8, 71.8
-   "``credit_return``", 119.9, 75.0, 30.7, 3185.4, 75.0, 30.7
+   "top to ``mark_in_*``", 688.2, 151.6, 54.6, 9483.2, 151.6, 54.6
+   "``mark_in_credit`` to top", 809.1, 125.4, 56.7, 9604.1, 125.4, 56.7
+   "top to ``ack_in_*``", 635.3, 172.9, 62.0, 9430.3, 172.9, 62.0
+   "``ack_in_credit`` to top", 772.4, 138.9, 66.7, 9567.4, 138.9, 66.7
+   "``slice_grant_*`` to ``grant_in_*``", 185.3, 386.9, 176.5, 8980.3, 386.9, 176.5
+   "``slice_due_*`` to ``due_in_*``", 173.0, 372.1, 168.7, 8968.0, 372.1, 168.7
+   "``time_out`` to ``time_in``", 192.4, 364.0, 176.4, 8987.4, 364.0, 176.4
+   "``sched_out_*`` to ``sched_in_*``", 194.4, 393.3, 186.8, 8989.4, 393.3, 186.8
+   "``sched_in_credit`` to ``sched_out_credit``", 196.8, 461.4, 213.5, 8991.8, 461.4, 213.5
+   "``window_out_*`` to ``window_in_*``", 206.0, 394.3, 184.3, 9001.0, 394.3, 184.3
+   "``ring_out_*`` to ``ring_in_*``", 5698.8, 149.0, 61.6, 5698.8, 149.0, 61.6
+   "``core_rst_n``", 244.9, 115.2, 53.1, 9039.9, 115.2, 53.1
+   "``ring_rst_n``", 8963.9, 291.5, 131.3, 8963.9, 291.5, 131.3
+   "``grant_*``", 63.4, 173.1, 77.1, 3128.9, 173.1, 77.1
+   "``credit_return``", 109.4, 72.0, 33.9, 3174.9, 72.0, 33.9
    "``slice_id``", none, none, none, none, none, none
 
 ``make flat_timing_routed`` prints the rows of this table after its verdict,

@@ -37,6 +37,26 @@ Clocks and resets
      - asynchronous, active low
      - bypassed in ``test_mode``
 
+Each clock drives a tree inside the block. The insertion delay from the clock
+port to the registers behind the block's ports, as extracted from the layouts
+of release 1.0 (commit ba9ba69, ``make clock_report``), is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow corner (SS), mean (min to max)
+     - Fast corner (FF), mean (min to max)
+   * - ``core_clk``
+     - 480.7 ps (476.5 to 493.3)
+     - 261.6 ps (258.9 to 265.2)
+   * - ``ring_clk``
+     - 405.1 ps (400.7 to 406.6)
+     - 219.9 ps (217.2 to 222.9)
+
+The port budgets below count from these arrivals, and the Liberty views carry
+them in their arcs.
+
 The block synchronizes both resets itself, and you may assert either one alone
 at any time. A ring reset drops the frames on the ring and leaves the core
 running. A core reset clears all pacing, window and scheduler state. After it
@@ -173,14 +193,34 @@ Scan
    * - Chain
      - Clock
      - Ports
-   * - 0 to 3
+     - Flops
+   * - 0
      - ``core_clk``
-     - ``scan_in[3:0]``, ``scan_out[3:0]``
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 5,555
+   * - 1
+     - ``core_clk``
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 5,559
+   * - 2
+     - ``core_clk``
+     - ``scan_in[2]``, ``scan_out[2]``
+     - 5,555
+   * - 3
+     - ``core_clk``
+     - ``scan_in[3]``, ``scan_out[3]``
+     - 5,559
    * - 4
      - ``ring_clk``
      - ``scan_in[4]``, ``scan_out[4]``
+     - 609
 
-Shift at 100 MHz on both clocks with ``scan_en`` and ``test_mode`` high.
+Every chain inverts, since the kit's scan flop has only an inverted output,
+so a bit comes out inverted after as many shifts as its chain has flops. The
+lengths are those of release 1.0, where a shift simulation of the routed
+netlist passed each chain through end to end (``make signoff_scripts``).
+
+Shift at 100 MHz (10 ns) on both clocks with ``scan_en`` and ``test_mode`` high.
 ``test_mode`` bypasses the reset synchronizers, and with ``scan_en`` it holds
 every clock gate open. Each chain runs from its ``scan_in`` pin through every
 partition, west to east, then through the top's own flops to its ``scan_out``

@@ -75,10 +75,14 @@ flow as in R009.
      - 0
      - 13
      - not run
-   * - Flow as committed (338c0c4), last full route
+   * - Flow of commit 338c0c4, last full route
      - 0
      - 0
      - 61
+   * - Partition abstracts that leave M6 free (f212ebd)
+     - 0
+     - 0
+     - 4
 
 The wider gap drew more logic to the same crossing, and a lower density moved
 more of it to the far side of the columns. Only taking the logic off the far
@@ -92,10 +96,10 @@ Fixes
   east) and the east column in R0 (pins west), so all the logic lies in one
   field between them and no net crosses a column. The side-edge pins (ring
   and packer interface) moved below the columns, to 24 to 41 um.
-* Top floorplan. A soft placement blockage covers the core east of the west
-  column, so the placer keeps the top's own logic in the west column, as the
-  plan has it, and the spine, channels and strips take only the buffers that
-  repair adds.
+* Partition abstracts. The abstract of each partition now blocks only the
+  layers up to its last signal layer (M5), and gives its M6 straps as supply
+  pins, so the top runs its buses on M6 over the partitions. The top's own
+  abstract leaves M8 and M9 to its supply pins in the same way.
 * Routing after the repair. The repair stage closes its incremental session
   and then routes every net again, and both global routes get every one of
   their 50 rounds against congestion. Without the count the router stopped
@@ -116,9 +120,9 @@ Fixes
 Results
 -------
 
-On commit 338c0c4 the last global route of the slice and of the scheduler
-ends without overflow, and so does the incremental route of their ECO stage
-(R012)::
+On the layouts of release 1.0 (commit c380a78, run R013) the last global
+route of the slice and of the scheduler ends without overflow, and so does the
+incremental route of their ECO stage (R012)::
 
    [WARNING GRT-1279] This global route stored no congestion markers.
 
@@ -127,28 +131,39 @@ ends without overflow, and so does the incremental route of their ECO stage
 
    * - Level
      - R009, after the repair (tracks over)
-     - R011, first global route
-     - R011, last global route
+     - Release 1.0, first global route
+     - Release 1.0, last global route
      - Setup SS at the last global route (ps)
    * - ``ccu_slice``
      - 16
      - 0
      - 0
-     - +29.3 (R009 +34.4)
+     - +48.2 (R009 +34.4)
    * - ``ccu_sched``
      - 24
+     - 1
      - 0
-     - 0
-     - +27.4 (R009 -11.7)
+     - +21.8 (R009 -11.7)
    * - ``grebe_ccu``
      - 132
-     - 37
-     - 61
-     - +94.1 (R009 +92.2)
+     - 5
+     - 8
+     - +44.1 (R009 +92.2)
+
+The partition abstracts had blocked M6 over the whole partition, although a
+partition uses M6 only for its supply straps, so the top could not run its
+buses on M6 over the partitions as the bus plan has it, and every run east or
+west went through the spine. With M6 left to the straps, which the abstracts
+give as pins (commit f212ebd), the top's last route fell from 61 to 4 tracks.
+The outline of the scheduler then went back to its RTL-freeze width, and the
+top's last route on release 1.0 ends at 8 tracks.
 
 The top is not fixed. Its overflow still sits on horizontal edges of the
-spine under slices 1 and 2, where the spine holds 60 to 68% cell area. Three
-ways to keep the top's own logic in its west column were tried and dropped:
+spine near the channel between slices 1 and 2, where the top's ingress queues,
+the hold buffers of their scan paths and the repeaters of the long buses meet.
+Three ways to keep the top's own logic in its west column were tried and
+dropped, as were a padding of one or two sites on each cell and placement
+densities of 0.50 and 0.70, which ended between 4 and 23 tracks:
 
 * A soft placement blockage over the rest of the core kept the logic out, but
   the placer also put the buffers of its timing repair under the blockage's
