@@ -242,7 +242,29 @@ cells, with 2 mW counted for each of its twenty SRAMs. The limit is split into
 and M9 pins to the partitions' straps and the top's own cells, and the drops
 of the levels add. The chip's own drop to the block's pins comes on top.
 
-DROP_TABLE
+.. list-table:: Static drop of release 1.0 (commit ba9ba69), each SRAM at 2 mW (estimate)
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Limit
+   * - ``ccu_slice``, from its M6 straps
+     - 0.27%
+     - 0.23%
+     - 1%
+   * - ``ccu_sched``, from its M6 straps
+     - 0.18%
+     - 0.19%
+     - 1%
+   * - ``grebe_ccu``, from its M8 and M9 pins to the partitions' straps and its own cells
+     - 0.42%
+     - 0.41%
+     - 2%
+   * - Worst total, the top's worst and the worse partition's added
+     - 0.69%
+     - 0.64%
+     - 3%
 
 Layers
 ------

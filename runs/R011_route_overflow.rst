@@ -120,7 +120,7 @@ Fixes
 Results
 -------
 
-On the layouts of release 1.0 (commit c380a78, run R013) the last global
+On the layouts of release 1.0 (commit ba9ba69, run R013) the last global
 route of the slice and of the scheduler ends without overflow, and so does the
 incremental route of their ECO stage (R012)::
 
@@ -146,9 +146,9 @@ incremental route of their ECO stage (R012)::
      - +21.8 (R009 -11.7)
    * - ``grebe_ccu``
      - 132
-     - 5
-     - 8
-     - +44.1 (R009 +92.2)
+     - 17
+     - 13
+     - not kept; +74.8 on the final layout (R009 +92.2 at this stage)
 
 The partition abstracts had blocked M6 over the whole partition, although a
 partition uses M6 only for its supply straps, so the top could not run its
@@ -156,7 +156,8 @@ buses on M6 over the partitions as the bus plan has it, and every run east or
 west went through the spine. With M6 left to the straps, which the abstracts
 give as pins (commit f212ebd), the top's last route fell from 61 to 4 tracks.
 The outline of the scheduler then went back to its RTL-freeze width, and the
-top's last route on release 1.0 ends at 8 tracks.
+top's last route ended at 8 tracks on commit c380a78 and at 13 on release
+1.0, whose scheduler differs from it only in one net routed again.
 
 The top is not fixed. Its overflow still sits on horizontal edges of the
 spine near the channel between slices 1 and 2, where the top's ingress queues,

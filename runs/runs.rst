@@ -244,6 +244,39 @@ and wires are estimated from placement. Area is standard-cell area.
      - 0
      - 2,834, 4,718, 2,242
 
+   * - R013
+     - c380a78 (identical layout in ba9ba69)
+     - ccu_slice
+     - release 1.0, recorded whole sign-off from a clean checkout, SIGNOFF PASS
+     - +66.8
+     - 0
+     - +15.3 (FF)
+     - 0 tracks
+     - 0
+     - 2,807
+
+   * - R013
+     - ba9ba69
+     - ccu_sched
+     - release 1.0, recorded whole sign-off, SIGNOFF PASS
+     - +48.1
+     - 0
+     - +14.7 (FF)
+     - 0 tracks
+     - 0
+     - 4,716
+
+   * - R013
+     - ba9ba69
+     - grebe_ccu
+     - release 1.0, recorded whole sign-off, SIGNOFF FAIL on one DRC marker inside the scheduler
+     - +98.7
+     - 0
+     - +18.4 (FF)
+     - 13 tracks (adjusted capacity)
+     - 1 (V0.M1.AUX.3)
+     - 2,159 of its own
+
 
 Records
 -------
@@ -260,3 +293,4 @@ Records
 * R010_bench.rst: testbench checks for the survivors of the last mutant draw, the model's records around an enable, and pacing to the cycle.
 * R011_route_overflow.rst: where global routing overflowed and the floorplan and routing fixes.
 * R012_eco_stage.rst: the ECO stage on the routed database.
+* R013_release.rst: release 1.0 built and signed off from a clean checkout.
