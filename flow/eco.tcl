@@ -27,6 +27,52 @@ proc net_pins {} {
   }
   return $pins
 }
+# Signal nets named by the router's violations in a report, and the signal
+# nets of every cell within a halo (um) of a violation
+proc nets_around_violations {file halo} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  set boxes {}
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    if {[regexp {srcs:(.*)} $line -> srcs]} {
+      foreach src $srcs {
+        if {[regexp {^net:(.*)$} $src -> name]} {
+          dict set nets $name 1
+        }
+      }
+    } elseif {[regexp {bbox = \( *([-0-9.]+), *([-0-9.]+) *\) - \( *([-0-9.]+), *([-0-9.]+) *\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list [expr {round(($x0 - $halo) * $dbu)}] [expr {round(($y0 - $halo) * $dbu)}] \
+        [expr {round(($x1 + $halo) * $dbu)}] [expr {round(($y1 + $halo) * $dbu)}]]
+    }
+  }
+  close $in
+  if {![llength $boxes]} {
+    error "eco: no violation box read from $file"
+  }
+  foreach inst [$block getInsts] {
+    set bb [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$bb xMax] < $x0 || [$bb xMin] > $x1 || [$bb yMax] < $y0 || [$bb yMin] > $y1} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+          dict set nets [$net getName] 1
+        }
+      }
+    }
+  }
+  set names {}
+  foreach name [dict keys $nets] {
+    if {[$block findNet $name] ne "NULL"} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
 set before [cell_states]
 set pins_before [net_pins]
 
@@ -112,6 +158,27 @@ if {$changes} {
 # knot on M1 that a second call, starting afresh around it, unties.
 if {$changes && [drc_count $reports/5_5_route_drc.rpt]} {
   puts "eco: [drc_count $reports/5_5_route_drc.rpt] violations left, routing again"
+  detailed_route -output_drc $reports/5_5_route_drc.rpt -bottom_routing_layer M1 \
+    -top_routing_layer [lindex $signal_layers end] -verbose 1
+}
+# Where the router still leaves violations, take up the wires of every net
+# on a cell beside each one as well, and route them all again
+# An incremental route keeps the wires that it did not take up, so a changed
+# net can find the tracks at a pin held by its neighbours and stay open.
+set rounds 0
+while {$changes && [drc_count $reports/5_5_route_drc.rpt] && $rounds < 3} {
+  incr rounds
+  set around [nets_around_violations $reports/5_5_route_drc.rpt 1.5]
+  puts "eco: [drc_count $reports/5_5_route_drc.rpt] violations left, routing [llength $around] nets around them again"
+  global_route -start_incremental
+  foreach name $around {
+    dict set touched $name 1
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_iterations 50
   detailed_route -output_drc $reports/5_5_route_drc.rpt -bottom_routing_layer M1 \
     -top_routing_layer [lindex $signal_layers end] -verbose 1
 }

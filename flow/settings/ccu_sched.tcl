@@ -14,6 +14,7 @@ set frozen_core_width 94.608
 # from M2 alone.
 set eco_reroute_nets {
   _01184_ {V0.M1.AUX.3 at (17.04, 84.65) in the deck, an M1 dogleg at _41675_/A2}
+  _15174_ {V0.M1.AUX.3 at (34.64, 103.00) in the top's deck run, an M1 dogleg with patches}
 }
 
 # Placement density
