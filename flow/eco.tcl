@@ -149,7 +149,7 @@ global_route -end_incremental -congestion_iterations 50
 # Route what changed, then fill again and count the router's findings
 set changes [expr {[llength $added] + [llength $removed] + [llength $resized] + [llength $moved] + [dict size $touched]}]
 if {$changes} {
-  detailed_route -output_drc $reports/5_5_route_drc.rpt -bottom_routing_layer M1 \
+  detailed_route -output_drc $reports/5_5_route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
     -top_routing_layer [lindex $signal_layers end] -verbose 1
 }
 
@@ -158,7 +158,7 @@ if {$changes} {
 # knot on M1 that a second call, starting afresh around it, unties.
 if {$changes && [drc_count $reports/5_5_route_drc.rpt]} {
   puts "eco: [drc_count $reports/5_5_route_drc.rpt] violations left, routing again"
-  detailed_route -output_drc $reports/5_5_route_drc.rpt -bottom_routing_layer M1 \
+  detailed_route -output_drc $reports/5_5_route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
     -top_routing_layer [lindex $signal_layers end] -verbose 1
 }
 # Where the router still leaves violations, take up the wires of every net
@@ -179,7 +179,7 @@ while {$changes && [drc_count $reports/5_5_route_drc.rpt] && $rounds < 3} {
     }
   }
   global_route -end_incremental -congestion_iterations 50
-  detailed_route -output_drc $reports/5_5_route_drc.rpt -bottom_routing_layer M1 \
+  detailed_route -output_drc $reports/5_5_route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
     -top_routing_layer [lindex $signal_layers end] -verbose 1
 }
 filler_placement $fill_cells
@@ -187,7 +187,7 @@ global_connect
 check_placement -verbose
 check_supplies
 check_antennas -report_file $reports/5_5_antennas.rpt
-detailed_route -check_only -output_drc $reports/5_5_eco_drc.rpt -bottom_routing_layer M1 \
+detailed_route -check_only -output_drc $reports/5_5_eco_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
   -top_routing_layer [lindex $signal_layers end]
 
 # Write what the repair changed

@@ -3,8 +3,13 @@
 source $::env(FLOW_DIR)/common.tcl
 load_tree_stage 5_2_route_repair
 
-# Route on the tracks of the level's layers
-detailed_route -output_drc $reports/5_3_route_drc.rpt -bottom_routing_layer M1 \
+# Route on the tracks of the level's signal layers, from M2 up
+# Cell pins are reached by vias from M2. With M1 open to wires, the router
+# laid doglegs with patches across cell pins on M1, which its own rules allow
+# and the sign-off deck flags as V0.M1.AUX.3 (three markers over the slice
+# and the scheduler, each mended by routing its net again). From M2 up no
+# wire is laid on M1.
+detailed_route -output_drc $reports/5_3_route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
   -top_routing_layer [lindex $signal_layers end] -verbose 1
 
 # Route once more from the wires laid where violations are left
@@ -13,7 +18,7 @@ detailed_route -output_drc $reports/5_3_route_drc.rpt -bottom_routing_layer M1 \
 set left [drc_count $reports/5_3_route_drc.rpt]
 if {$left} {
   puts "route: $left violations left, routing again"
-  detailed_route -output_drc $reports/5_3_route_drc.rpt -bottom_routing_layer M1 \
+  detailed_route -output_drc $reports/5_3_route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
     -top_routing_layer [lindex $signal_layers end] -verbose 1
 }
 

@@ -12,7 +12,7 @@ check_placement -verbose
 check_supplies
 
 # Count what the router's checker finds on the filled layout
-detailed_route -check_only -output_drc $reports/5_4_route_drc.rpt -bottom_routing_layer M1 \
+detailed_route -check_only -output_drc $reports/5_4_route_drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
   -top_routing_layer [lindex $signal_layers end]
 save_stage 5_4_route_fill
 

@@ -7,16 +7,6 @@ set utilization 0.50
 # frozen netlist (die 96.768 x 116.370 um)
 set frozen_core_width 94.608
 
-# Nets that the ECO stage routes again, each with the fault at its wires
-# The sign-off deck found V0.M1.AUX.3 at (17.04, 84.65), where the router had
-# laid an M1 dogleg with patches across the A2 pin of an AOI21x1. The router's
-# own rules do not cover it. Routed again, the net reaches its pins by vias
-# from M2 alone.
-set eco_reroute_nets {
-  _01184_ {V0.M1.AUX.3 at (17.04, 84.65) in the deck, an M1 dogleg at _41675_/A2}
-  _15174_ {V0.M1.AUX.3 at (34.64, 103.00) in the top's deck run, an M1 dogleg with patches}
-}
-
 # Placement density
 # The logic spreads over the whole field between the SRAM columns. At a
 # target of 0.70 it packed into clusters, where global routing ran over by
