@@ -133,7 +133,7 @@ As routed
 ~~~~~~~~~
 
 The table below gives each bus as the top's routed layout has it, from the
-layouts of release 1.0 (commit ba9ba69). The length is that of the bus's
+layouts of release 1.1 (commit a3d52d0, run R014). The length is that of the bus's
 longest bit, summed over every net of the top from the sending pin to the
 receiving pin through the top's repeaters. Each net counts whole, with its
 branches to other slices, and the wiring inside the partitions is not counted.
@@ -146,24 +146,28 @@ to slice 0 and the scheduler's hop to the die's pins.
 .. csv-table:: Buses as routed
    :header: "Bus", "Width a slice", "Stations", "Feedthroughs", "Longest bit", "Length (um)", "Wire on each layer (um)", "Repeaters"
 
-   "top to ``mark_in_*``", 58, "n/a", "none", "top to u_slice3/mark_in_data[25]", 76.9, "M2 2.7, M3 11.8, M4 27.7, M5 16.3, M6 18.4", 5
-   "``mark_in_credit`` to top", 1, "n/a", "none", "u_slice3/mark_in_credit to top", 32.8, "M2 0.4, M3 5.9, M4 25.1, M5 1.3", 1
-   "top to ``ack_in_*``", 29, "n/a", "none", "top to u_slice3/ack_in_data[1]", 75.3, "M2 30.1, M3 3.1, M4 11.9, M5 7.2, M6 20.9, M7 2.0", 4
-   "``ack_in_credit`` to top", 1, "n/a", "none", "u_slice3/ack_in_credit to top", 64.9, "M2 9.5, M3 9.8, M4 23.3, M5 7.0, M6 15.3", 3
-   "``slice_grant_*`` to ``grant_in_*``", 9, 0, "none", "u_sched/slice_grant_local[4] to u_slice0/grant_in_local[4]", 373.0, "M1 0.2, M2 64.7, M3 16.5, M4 115.1, M5 22.4, M6 150.7, M7 3.5", 14
-   "``slice_due_*`` to ``due_in_*``", 9, 0, "none", "u_sched/slice_due_valid[0] to u_slice0/due_in_valid", 373.8, "M1 0.4, M2 79.1, M3 35.0, M4 131.5, M5 14.0, M6 113.6, M7 0.3", 15
-   "``time_out`` to ``time_in``", 16, 0, "none", "u_sched/time_out[10] to u_slice0/time_in[10]", 346.9, "M1 0.2, M2 37.2, M3 37.9, M4 132.9, M5 15.8, M6 113.1, M7 9.9", 15
-   "``sched_out_*`` to ``sched_in_*``", 26, 0, "none", "u_slice0/sched_out_local[2] to u_sched/sched_in_local[2]", 361.7, "M1 0.8, M2 82.5, M3 27.8, M4 96.5, M5 15.0, M6 134.7, M7 4.3", 13
-   "``sched_in_credit`` to ``sched_out_credit``", 1, 0, "none", "u_sched/sched_in_credit[0] to u_slice0/sched_out_credit", 337.8, "M1 0.1, M2 20.9, M3 6.5, M4 154.5, M5 8.3, M6 143.3, M7 4.3", 12
-   "``window_out_*`` to ``window_in_*``", 10, 0, "none", "u_slice0/window_out_open to u_sched/window_in_open[0]", 359.3, "M1 0.7, M2 89.6, M3 24.2, M4 90.2, M5 20.7, M6 128.5, M7 5.4", 12
-   "``ring_out_*`` to ``ring_in_*``", 49, 0, "none", "top to u_slice0/ring_in_data[21]", 15.5, "M2 1.9, M3 3.1, M4 0.4, M5 8.6, M6 1.5", 1
+   "top to ``mark_in_*``", 58, "n/a", "none", "top to u_slice3/mark_in_data[16]", 60.6, "M2 27.7, M3 9.9, M4 11.4, M5 0.5, M6 11.1", 3
+   "``mark_in_credit`` to top", 1, "n/a", "none", "u_slice2/mark_in_credit to top", 50.0, "M2 23.4, M3 3.1, M4 16.0, M5 2.5, M6 5.0", 2
+   "top to ``ack_in_*``", 29, "n/a", "none", "top to u_slice3/ack_in_data[1]", 83.4, "M2 43.8, M3 17.9, M4 21.1, M5 0.6", 5
+   "``ack_in_credit`` to top", 1, "n/a", "none", "u_slice0/ack_in_credit to top", 51.3, "M2 2.2, M3 3.8, M4 17.3, M5 2.0, M6 26.1", 2
+   "``slice_grant_*`` to ``grant_in_*``", 9, 0, "none", "u_sched/slice_grant_local[6] to u_slice0/grant_in_local[6]", 366.9, "M2 92.7, M3 27.6, M4 188.5, M5 7.6, M6 45.7, M7 4.7", 17
+   "``slice_due_*`` to ``due_in_*``", 9, 0, "none", "u_sched/slice_due_local[7] to u_slice0/due_in_local[7]", 368.5, "M2 105.1, M3 36.6, M4 156.5, M5 14.0, M6 55.0, M7 1.3", 12
+   "``time_out`` to ``time_in``", 16, 0, "none", "u_sched/time_out[10] to u_slice0/time_in[10]", 340.8, "M2 118.1, M3 29.3, M4 61.1, M5 23.0, M6 106.3, M7 2.9", 12
+   "``sched_out_*`` to ``sched_in_*``", 26, 0, "none", "u_slice0/sched_out_local[6] to u_sched/sched_in_local[6]", 355.1, "M2 40.8, M3 19.9, M4 182.6, M5 18.2, M6 89.5, M7 4.2", 13
+   "``sched_in_credit`` to ``sched_out_credit``", 1, 0, "none", "u_sched/sched_in_credit[0] to u_slice0/sched_out_credit", 342.6, "M2 58.7, M3 12.0, M4 186.2, M5 8.6, M6 74.9, M7 2.2", 13
+   "``window_out_*`` to ``window_in_*``", 10, 0, "none", "u_slice0/window_out_open to u_sched/window_in_open[0]", 351.3, "M2 101.9, M3 30.5, M4 153.0, M5 8.8, M6 52.2, M7 4.9", 12
+   "``ring_out_*`` to ``ring_in_*``", 49, 0, "none", "top to u_slice0/ring_in_data[28]", 15.4, "M2 1.5, M3 4.4, M4 1.7, M5 7.7", 1
 
 Every bus has its planned width, no bus between two partitions has a station,
 and no bus has a feedthrough. The buses between the scheduler and the slices
-run on M6 over the partitions and come down into the spine and the channels
-for their repeaters, so they also use M2 and M4 there. Their longest bits
-(between the scheduler and slice 0) are 338 to 374 um long with 12 to 15
-repeaters, inside the 450 um that the budget below allows for.
+do not keep to the planned M6 run: the router takes them over the partitions
+on M6 for part of the way and along the spine on M4 and M2 for the rest, where
+their repeaters stand. Of their longest bits (between the scheduler and
+slice 0), 341 to 369 um long with 12 to 17 repeaters, 46 to 106 um lie on M6
+and 61 to 189 um on M4. They stay inside the 450 um that the budget below
+allows for, and meet timing with the margins in the table of flat slack. A
+try that held these buses on M6 and M7 left thousands of violations in
+detailed routing where they come down to their repeaters (run R014).
 
 When the top's latest layout is routed, ``make bus_plan`` prints the rows of
 this table as its lines that begin with three spaces, and you can paste them
@@ -305,29 +309,29 @@ extracted parasitics, the partitions' at each instance, and times the top's
 constraints in each mode. It lists the worst slack of the paths through each
 bus's partition pins. Setup is timed at the slow corner, and hold at the slow
 and fast corners. Hold does not depend on the period, so both modes give the
-same hold figures. The table below comes from the layouts of release 1.0
-(commit ba9ba69), with its rows in the order of the budget table. Every bus
-meets setup and hold in both modes with at least 33 ps to spare. No path runs
+same hold figures. The table below comes from the layouts of release 1.1
+(commit a3d52d0, run R014), with its rows in the order of the budget table.
+Every bus meets setup and hold in both modes with at least 32 ps to spare. No path runs
 through ``slice_id``, because tie cells drive it.
 
 .. csv-table:: Worst flat slack by bus (ps)
    :header: "Bus", "func setup, slow", "func hold, slow", "func hold, fast", "shift setup, slow", "shift hold, slow", "shift hold, fast"
 
-   "top to ``mark_in_*``", 688.2, 151.6, 54.6, 9483.2, 151.6, 54.6
-   "``mark_in_credit`` to top", 809.1, 125.4, 56.7, 9604.1, 125.4, 56.7
-   "top to ``ack_in_*``", 635.3, 172.9, 62.0, 9430.3, 172.9, 62.0
-   "``ack_in_credit`` to top", 772.4, 138.9, 66.7, 9567.4, 138.9, 66.7
-   "``slice_grant_*`` to ``grant_in_*``", 185.3, 386.9, 176.5, 8980.3, 386.9, 176.5
-   "``slice_due_*`` to ``due_in_*``", 173.0, 372.1, 168.7, 8968.0, 372.1, 168.7
-   "``time_out`` to ``time_in``", 192.4, 364.0, 176.4, 8987.4, 364.0, 176.4
-   "``sched_out_*`` to ``sched_in_*``", 194.4, 393.3, 186.8, 8989.4, 393.3, 186.8
-   "``sched_in_credit`` to ``sched_out_credit``", 196.8, 461.4, 213.5, 8991.8, 461.4, 213.5
-   "``window_out_*`` to ``window_in_*``", 206.0, 394.3, 184.3, 9001.0, 394.3, 184.3
-   "``ring_out_*`` to ``ring_in_*``", 5698.8, 149.0, 61.6, 5698.8, 149.0, 61.6
-   "``core_rst_n``", 244.9, 115.2, 53.1, 9039.9, 115.2, 53.1
-   "``ring_rst_n``", 8963.9, 291.5, 131.3, 8963.9, 291.5, 131.3
-   "``grant_*``", 63.4, 173.1, 77.1, 3128.9, 173.1, 77.1
-   "``credit_return``", 109.4, 72.0, 33.9, 3174.9, 72.0, 33.9
+   "top to ``mark_in_*``", 700.7, 152.9, 54.6, 9495.7, 152.9, 54.6
+   "``mark_in_credit`` to top", 794.5, 155.5, 68.0, 9589.5, 155.5, 68.0
+   "top to ``ack_in_*``", 657.8, 162.1, 58.0, 9452.8, 162.1, 58.0
+   "``ack_in_credit`` to top", 778.9, 189.2, 85.3, 9573.9, 189.2, 85.3
+   "``slice_grant_*`` to ``grant_in_*``", 175.7, 384.9, 164.1, 8970.7, 384.9, 164.1
+   "``slice_due_*`` to ``due_in_*``", 184.1, 333.1, 145.8, 8979.1, 333.1, 145.8
+   "``time_out`` to ``time_in``", 180.6, 346.0, 161.6, 8975.6, 346.0, 161.6
+   "``sched_out_*`` to ``sched_in_*``", 180.7, 390.5, 203.3, 8975.7, 390.5, 203.3
+   "``sched_in_credit`` to ``sched_out_credit``", 168.6, 447.0, 199.7, 8963.6, 447.0, 199.7
+   "``window_out_*`` to ``window_in_*``", 187.5, 438.8, 210.4, 8982.5, 438.8, 210.4
+   "``ring_out_*`` to ``ring_in_*``", 5703.2, 146.8, 60.2, 5703.2, 146.8, 60.2
+   "``core_rst_n``", 193.6, 188.1, 88.3, 8988.6, 188.1, 88.3
+   "``ring_rst_n``", 9002.8, 287.2, 125.3, 9002.8, 287.2, 125.3
+   "``grant_*``", 32.7, 191.3, 79.7, 3098.2, 191.3, 79.7
+   "``credit_return``", 98.8, 82.7, 41.9, 3164.3, 82.7, 41.9
    "``slice_id``", none, none, none, none, none, none
 
 ``make flat_timing_routed`` prints the rows of this table after its verdict,

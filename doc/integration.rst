@@ -39,7 +39,7 @@ Clocks and resets
 
 Each clock drives a tree inside the block. The insertion delay from the clock
 port to the registers behind the block's ports, as extracted from the layouts
-of release 1.0 (commit ba9ba69, ``make clock_report``), is:
+of release 1.1 (commit a3d52d0, run R014, ``make clock_report``), is:
 
 .. list-table::
    :header-rows: 1
@@ -48,11 +48,11 @@ of release 1.0 (commit ba9ba69, ``make clock_report``), is:
      - Slow corner (SS), mean (min to max)
      - Fast corner (FF), mean (min to max)
    * - ``core_clk``
-     - 480.7 ps (476.5 to 493.3)
-     - 261.6 ps (258.9 to 265.2)
+     - 502.0 ps (496.4 to 513.9)
+     - 277.4 ps (274.4 to 284.8)
    * - ``ring_clk``
-     - 405.1 ps (400.7 to 406.6)
-     - 219.9 ps (217.2 to 222.9)
+     - 421.1 ps (412.8 to 422.3)
+     - 231.0 ps (225.1 to 231.7)
 
 The port budgets below count from these arrivals, and the Liberty views carry
 them in their arcs.
@@ -217,7 +217,7 @@ Scan
 
 Every chain inverts, since the kit's scan flop has only an inverted output,
 so a bit comes out inverted after as many shifts as its chain has flops. The
-lengths are those of release 1.0, where a shift simulation of the routed
+lengths are those of release 1.1, where a shift simulation of the routed
 netlist passed each chain through end to end (``make signoff_scripts``).
 
 Shift at 100 MHz (10 ns) on both clocks with ``scan_en`` and ``test_mode`` high.
@@ -242,7 +242,7 @@ cells, with 2 mW counted for each of its twenty SRAMs. The limit is split into
 and M9 pins to the partitions' straps and the top's own cells, and the drops
 of the levels add. The chip's own drop to the block's pins comes on top.
 
-.. list-table:: Static drop of release 1.0 (commit ba9ba69), each SRAM at 2 mW (estimate)
+.. list-table:: Static drop of release 1.1 (run R014), each SRAM at 2 mW (estimate)
    :header-rows: 1
 
    * - Level
@@ -258,12 +258,12 @@ of the levels add. The chip's own drop to the block's pins comes on top.
      - 0.19%
      - 1%
    * - ``grebe_ccu``, from its M8 and M9 pins to the partitions' straps and its own cells
-     - 0.42%
-     - 0.41%
+     - 0.59%
+     - 0.62%
      - 2%
    * - Worst total, the top's worst and the worse partition's added
-     - 0.69%
-     - 0.64%
+     - 0.86%
+     - 0.85%
      - 3%
 
 Layers
@@ -274,10 +274,14 @@ Layers
 
    * - Layers
      - Use
-   * - M1 to M5
-     - signals and clocks inside the partitions; the partitions' M1, M2 and M5 supply rails and straps
+   * - M1
+     - cell pins and supply rails; no signal wire at any level, which reaches cell pins by vias from M2
+   * - M2 to M5
+     - signals and clocks inside the partitions; the partitions' M2 supply rails and M5 straps (every 5.4 um)
    * - M2 to M7
-     - the top's signals and clocks, with the long runs between partitions on M6 over the partitions and their drops on M7
+     - the top's signals and clocks; the long runs between partitions go partly on M6 over the partitions and partly on M4 and M2 in the spine, where their repeaters stand
+   * - M5, M6
+     - the top's own supply straps in its spine and west column (M5 every 21.6 um, M6 every 10.8 um)
    * - M6
      - the partitions' supply straps (pins of their abstracts)
    * - M7

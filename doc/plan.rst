@@ -294,7 +294,9 @@ Layers and power grid
 
 Partitions route signals on M1 to M5. The top routes signals up to M7, with
 long runs east and west on M6 over the partitions and drops on M7. M8 and M9
-carry only power.
+carry only power. As built, no level lays a signal wire on M1 (the detailed
+router's M1 doglegs broke the sign-off deck, run R014), and the long runs go
+partly on M4 in the spine (grebe-ccu bus plan, "As routed").
 
 Every level has M1 and M2 followpins. Each partition has vertical M5 straps
 and horizontal M6 straps, and offers its supply pins on M6. The M6 straps must

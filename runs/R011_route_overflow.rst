@@ -35,12 +35,10 @@ the partitions means M2 and M4, and at the top M2, M4 and M6.
 
 The repair after the clock tree and after global routing then changed
 thousands of cells, and the incremental route that followed reworked the
-nets around the overflow in three passes only::
-
-   [INFO GRT-0752] Incremental routing of 0 nets left an overflow of 1594.
-   Rerouting them with the nets around the congestion, in up to 3 passes.
-   [INFO GRT-9010] 129 gcell edges exceed the adjusted capacity by 132 tracks;
-   all have free tracks.
+nets around the overflow in three passes only. The router's log gave an
+overflow of 1,594 tracks after the incremental routing, and 129 gcell edges
+132 tracks over the adjusted capacity after the three passes, each edge with
+free tracks left.
 
 Tries at global route
 ---------------------
@@ -122,9 +120,8 @@ Results
 
 On the layouts of release 1.0 (commit ba9ba69, run R013) the last global
 route of the slice and of the scheduler ends without overflow, and so does the
-incremental route of their ECO stage (R012)::
-
-   [WARNING GRT-1279] This global route stored no congestion markers.
+incremental route of their ECO stage (R012), where the router's log says
+that the route stored no congestion marker of its own.
 
 .. list-table::
    :header-rows: 1
@@ -181,3 +178,6 @@ cannot grow, since the die is at its area goal (57,607 of 57,610 um2), and no
 station may be added on the mark path, whose latency has no margin. Leaving
 the spine to the buses therefore needs a west column that can hold the
 queues and route their buses out, which was not tried in this run.
+
+The top's overflow was removed in R014, where it was traced to the crossings
+of the top's M5 and M6 supply straps in the spine.

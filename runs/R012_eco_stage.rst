@@ -23,7 +23,7 @@ margin already holds, and then skips the routing. ``5_5_eco_before`` and
 ``5_5_eco`` give timing before and after on the extracted wires.
 
 First run, to the flow's margins
--------------------------------
+--------------------------------
 
 The first version repaired to the flow's own margins (setup 10 ps, hold
 20 ps). Run on the layouts of commit 338c0c4, the flow of R011, it found hold
@@ -59,16 +59,15 @@ at the fast corner below 20 ps at every level and added hold buffers.
 
 The slice gave 25 ps of setup for its hold buffers, within the 10 ps margin
 that the hold repair keeps. The incremental global route of each stage stored
-no congestion marker of its own (GRT-1279). The markers it reports come from
+no congestion marker of its own, as the router's log says. The markers it reports come from
 the full route before it.
 
 On the next top layout (commit 9e24215) the same margins added 1,572 cells
 and 425 resizes, and the detailed route left three M1 spacing violations at
-two buffers between the grid's rails at the top edge of the spine::
-
-   Violations left: 2 Metal Spacing on M1, 1 Corner Spacing on M1.
-     3 at ( 231.86 14.53 ) - ( 233.01 14.54 ): pins or wires hemmed in by
-     obstructions or supply wires
+two buffers between the grid's rails at the top edge of the spine: two M1
+metal spacing and one M1 corner spacing violation, all three between
+(231.86, 14.53) and (233.01, 14.54), where the router's log found the pins or
+wires hemmed in by obstructions or supply wires.
 
 A second detailed route from the wires laid did not clear them, so the stage
 failed its checks, as it should.

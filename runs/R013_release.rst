@@ -78,10 +78,9 @@ The point lies inside the scheduler, at its (34.64, 103.00), where net
 scheduler's own run drew 36 of its 120 windows and missed it. A second entry
 in the scheduler's ECO list (commit fa77d04, in the clone only) routed that
 net again, but the top, rebuilt on the scheduler's new views, resized two port
-buffers in its ECO stage and left four nets open there::
-
-  [ERROR RCX-0570] Net ring_in_data[17] is open: its metal does not reach all its pins.
-  [ERROR RCX-0577] 4 faults of the layout; no parasitics are kept.
+buffers in its ECO stage and left four nets open there (``ring_in_data[17]``
+among them), so the extraction found four faults of the layout and kept no
+parasitics.
 
 The stage stopped on that, as it should, and there was no time left in the
 session to find why those nets were not routed again. The change was left out
