@@ -277,6 +277,39 @@ and wires are estimated from placement. Area is standard-cell area.
      - 1 (V0.M1.AUX.3)
      - 2,159 of its own
 
+   * - R014
+     - a3d52d0
+     - ccu_slice
+     - release 1.1, recorded whole sign-off from a clean checkout, SIGNOFF PASS
+     - +67.4
+     - 0
+     - +16.4 (FF)
+     - 0 tracks
+     - 0
+     - 2,806
+
+   * - R014
+     - a3d52d0
+     - ccu_sched
+     - release 1.1, recorded whole sign-off, SIGNOFF PASS
+     - +44.9
+     - 0
+     - +17.6 (FF)
+     - 0 tracks
+     - 0
+     - 4,716
+
+   * - R014
+     - c6cf60b (layout of a3d52d0)
+     - grebe_ccu
+     - release 1.1, recorded whole sign-off, SIGNOFF PASS
+     - +84.7
+     - 0
+     - +17.7 (FF)
+     - 0 tracks
+     - 0
+     - 2,140 of its own
+
 
 Records
 -------
@@ -294,3 +327,4 @@ Records
 * R011_route_overflow.rst: where global routing overflowed and the floorplan and routing fixes.
 * R012_eco_stage.rst: the ECO stage on the routed database.
 * R013_release.rst: release 1.0 built and signed off from a clean checkout.
+* R014_closure.rst: the M1 doglegs, the ECO stage's second route, the top's global route, and release 1.1 signed off from a clean checkout.
