@@ -62,7 +62,9 @@ DONT_USE := DFFHQx4* DFFASRHQN* DFFL* DHL* DLL* SDF* *x1p*_ASAP7* *xp*_ASAP7* AO
 LAYOUT_DONT_USE := $(filter-out SDF*,$(DONT_USE))
 
 # Sources, as the level's design description lists them
-RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(LEVEL).json)
+# A functional ECO names the descriptions of its patched copy.
+DESIGNS ?= designs
+RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGNS)/$(LEVEL).json)
 SDC := flow/constraints/$(LEVEL).sdc $(if $(filter $(LEVEL),$(PARTITIONS)),flow/constraints/partition_budgets.tcl)
 SETTINGS := flow/settings/$(LEVEL).tcl $(if $(filter $(LEVEL),$(PARTITIONS)),flow/settings/partitions.tcl)
 
@@ -128,7 +130,7 @@ $(BUILD)/layout_settings.txt: FORCE | $(REPORTS)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis
-$(BUILD)/1_synth.stamp: designs/$(LEVEL).json $(RTL) $(SDC) tools/synth.tcl tools/tools.mk scripts/cell_counts.py $(BUILD)/synth_settings.txt
+$(BUILD)/1_synth.stamp: $(DESIGNS)/$(LEVEL).json $(RTL) $(SDC) tools/synth.tcl tools/tools.mk scripts/cell_counts.py $(BUILD)/synth_settings.txt
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 	@echo "synthesis: $(LEVEL)"
 	@SYNTH_TOP=$(LEVEL) SYNTH_RTL="$(RTL)" SYNTH_BLACKBOXES="$(BLACKBOXES)" SYNTH_SDC=$(firstword $(SDC)) \
@@ -238,28 +240,51 @@ clean:
 
 include flow/checks.mk
 include flow/signoff_scripts.mk
+include eco/eco.mk
 
 # Every level to GDS with its hand-off views, then the project's own checks
 # and the sign-off of each level, partitions first, one run at a time, each
 # recording its figures in runs/signoff.csv
 # The release runs each level again under the release bars, which also
 # compare the figures with that record, so they follow a recorded sign-off.
-.PHONY: signoff release handoff
+# make signoff and make release judge release 1.2, whose scheduler is the
+# functional ECO of eco/eco.mk on release 1.1's database. signoff_1_1 and
+# release_1_1 judge release 1.1 as it was.
+.PHONY: signoff release handoff signoff_1_1 release_1_1
 handoff:
 	$(MAKE) --no-print-directory gds views image files LEVEL=ccu_slice
 	$(MAKE) --no-print-directory gds views image files LEVEL=ccu_sched
 	$(MAKE) --no-print-directory gds views image files LEVEL=grebe_ccu
 
+RELEASE_1_2 := ccu_slice_eco ccu_sched_eco grebe_ccu_eco
+RELEASE_1_1 := ccu_slice ccu_sched grebe_ccu
+
 signoff: handoff signoff_inputs
-	$(MAKE) --no-print-directory signoff_scripts
-	$(MAKE) --no-print-directory flat_timing_routed clock_report
-	status=0; for level in ccu_slice ccu_sched grebe_ccu; do \
-	  signoff run signoff/$$level.toml -j 8 --record || status=1; \
+	$(MAKE) --no-print-directory release_1_1_files
+	$(MAKE) --no-print-directory eco eco_top
+	$(MAKE) --no-print-directory eco_scripts
+	$(MAKE) --no-print-directory eco_flat_timing eco_clock_report
+	status=0; for config in $(RELEASE_1_2); do \
+	  signoff run signoff/$$config.toml -j 8 --record || status=1; \
 	done; \
 	exit $$status
 
 release:
-	status=0; for level in ccu_slice ccu_sched grebe_ccu; do \
-	  signoff run signoff/$$level.toml -j 8 --release || status=1; \
+	status=0; for config in $(RELEASE_1_2); do \
+	  signoff run signoff/$$config.toml -j 8 --release || status=1; \
+	done; \
+	exit $$status
+
+signoff_1_1: handoff signoff_inputs
+	$(MAKE) --no-print-directory signoff_scripts
+	$(MAKE) --no-print-directory flat_timing_routed clock_report
+	status=0; for config in $(RELEASE_1_1); do \
+	  signoff run signoff/$$config.toml -j 8 --record || status=1; \
+	done; \
+	exit $$status
+
+release_1_1:
+	status=0; for config in $(RELEASE_1_1); do \
+	  signoff run signoff/$$config.toml -j 8 --release || status=1; \
 	done; \
 	exit $$status

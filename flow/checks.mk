@@ -53,8 +53,9 @@ $(FLAT_REPORT): $(foreach level,$(FLAT_LEVELS),$(FLAT)/$(level).v $(FLAT)/$(leve
 # every figure must be at least 0.
 FLAT_ROUTED_RUNS := func_slow func_fast shift_slow shift_fast
 FLAT_ROUTED_REPORTS := $(foreach run,$(FLAT_ROUTED_RUNS),$(FLAT)/routed_$(run).rpt)
-FLAT_ROUTED_INPUTS := $(foreach level,$(FLAT_LEVELS),build/$(level)/final/$(level).v \
-  $(foreach corner,slow fast,build/$(level)/final/$(level)_$(corner).spef))
+FLAT_BUILD ?= build
+FLAT_ROUTED_INPUTS := $(foreach level,$(FLAT_LEVELS),$(FLAT_BUILD)/$(level)/final/$(level).v \
+  $(foreach corner,slow fast,$(FLAT_BUILD)/$(level)/final/$(level)_$(corner).spef))
 flat_lib_of = $(if $(filter fast,$(1)),$(FAST_CELL_LIBS) $(FAST_MACRO_LIBS),$(CELL_LIBS) $(MACRO_LIBS))
 
 .PHONY: flat_timing_routed
@@ -65,7 +66,7 @@ $(FLAT)/routed_%.rpt: $(FLAT_ROUTED_INPUTS) $(FAST_MACRO_LIBS) scripts/flat_timi
 	@mkdir -p $(FLAT)/logs
 	@echo "flat timing: routed $(FLAT_TOP), $(subst _, mode at the ,$*) corner"
 	@rm -f $@
-	@FLAT_STEP=time FLAT_SOURCE=routed FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_BUILD=build FLAT_DIR=$(FLAT) \
+	@FLAT_STEP=time FLAT_SOURCE=routed FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_BUILD=$(FLAT_BUILD) FLAT_DIR=$(FLAT) \
 	  FLAT_TOP=$(FLAT_TOP) FLAT_PARTITIONS="$(PARTITIONS)" FLAT_LIBS="$(call flat_lib_of,$(word 2,$(subst _, ,$*)))" \
 	  FLAT_SDC=$(FLAT_SDC) FLAT_REPORT=$@ SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) THREADS=$(CHECK_THREADS) \
 	  STAGE_HOOK=$(CURDIR)/$(FLAT_TIMING_HOOK) \
