@@ -238,6 +238,7 @@ clean:
 
 include flow/checks.mk
 include flow/signoff_scripts.mk
+include flow/formal.mk
 
 # Every level to GDS with its hand-off views, then the project's own checks
 # and the sign-off of each level, partitions first, one run at a time, each
