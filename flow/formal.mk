@@ -6,7 +6,7 @@ FORMAL_DIR := $(CURDIR)/build/formal
 FORMAL_JOBS ?= 4
 SBY := sby -f -j $(FORMAL_JOBS)
 
-.PHONY: formal formal_window
+.PHONY: formal formal_window formal_fault
 
 formal: formal_window
 
@@ -20,9 +20,24 @@ formal_expect = for task in $(3); do \
 	  else echo "formal: $$task did not report $(2), see $(1).log"; exit 1; fi; \
 	done
 
+# Copy the sources and apply patches: $(1) tree, $(2) patches
+formal_copy = rm -rf $(1) && mkdir -p $(1) && cp -r rtl models formal $(1)/ && \
+	for patch in $(2); do echo "formal: applying $$patch"; patch -s -p1 -d $(1) < $$patch || exit 1; done
+
 # Prove the bound on the design, one place to spare, and reach that place
 formal_window:
 	@echo "formal: status queue of the window tracker"
 	@mkdir -p $(FORMAL_DIR)
 	@-$(call formal_run,$(CURDIR),$(FORMAL_DIR)/window,depth spare near_full)
 	@$(call formal_expect,$(FORMAL_DIR)/window,PASS,depth spare near_full)
+
+# Fail the bound on a deliberate overfill bug
+# Only a counterexample passes. A proof, or an undecided or broken run, fails.
+formal_fault:
+	@echo "formal: status queue with a deliberate overfill bug"
+	@$(call formal_copy,$(FORMAL_DIR)/fault/tree,tests/faults/window_queue_overfill.patch)
+	@-$(call formal_run,$(FORMAL_DIR)/fault/tree,$(FORMAL_DIR)/fault/run,depth)
+	@$(call formal_expect,$(FORMAL_DIR)/fault/run,FAIL,depth)
+	@grep -qE 'failed assertion .*ccu_window_props' $(FORMAL_DIR)/fault/run.log
+	@test -f $(FORMAL_DIR)/fault/run_depth/engine_0/trace.vcd
+	@echo "formal: counterexample in $(FORMAL_DIR)/fault/run_depth/engine_0/trace.vcd"
