@@ -6,9 +6,9 @@ FORMAL_DIR := $(CURDIR)/build/formal
 FORMAL_JOBS ?= 4
 SBY := sby -f -j $(FORMAL_JOBS)
 
-.PHONY: formal formal_window formal_fault
+.PHONY: formal formal_window formal_survivor4 formal_fault
 
-formal: formal_window
+formal: formal_window formal_survivor4
 
 # Run tasks of ccu_window.sby: $(1) tree, $(2) run prefix, $(3) tasks
 formal_run = cd $(1)/formal && $(SBY) --prefix $(2) ccu_window.sby $(3) > $(2).log 2>&1; \
@@ -30,6 +30,20 @@ formal_window:
 	@mkdir -p $(FORMAL_DIR)
 	@-$(call formal_run,$(CURDIR),$(FORMAL_DIR)/window,depth spare near_full)
 	@$(call formal_expect,$(FORMAL_DIR)/window,PASS,depth spare near_full)
+
+# Prove the bound on survivor 4's mutant, and reach a full queue
+SURVIVOR4_PATCHES_bank0 := formal/survivor4_mutant.patch
+SURVIVOR4_PATCHES_bank1 := formal/survivor4_mutant.patch formal/survivor4_mutant_bank1.patch
+SURVIVOR4_PATCHES_both_banks := formal/survivor4_mutant.patch formal/survivor4_mutant_both_banks.patch
+
+formal_survivor4: formal_survivor4_bank0 formal_survivor4_bank1 formal_survivor4_both_banks
+
+formal_survivor4_%:
+	@echo "formal: status queue of survivor 4's mutant, $*"
+	@test -n "$(SURVIVOR4_PATCHES_$*)"
+	@$(call formal_copy,$(FORMAL_DIR)/survivor4_$*/tree,$(SURVIVOR4_PATCHES_$*))
+	@-$(call formal_run,$(FORMAL_DIR)/survivor4_$*/tree,$(FORMAL_DIR)/survivor4_$*/run,depth full)
+	@$(call formal_expect,$(FORMAL_DIR)/survivor4_$*/run,PASS,depth full)
 
 # Fail the bound on a deliberate overfill bug
 # Only a counterexample passes. A proof, or an undecided or broken run, fails.
