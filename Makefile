@@ -240,6 +240,7 @@ clean:
 
 include flow/checks.mk
 include flow/signoff_scripts.mk
+include flow/formal.mk
 include eco/eco.mk
 
 # Every level to GDS with its hand-off views, then the project's own checks
