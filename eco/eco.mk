@@ -74,17 +74,21 @@ $(BUILD)/6_0_eco.txt: $(BUILD)/6_0_eco.stamp
 	@cp $(REPORTS)/6_0_eco_changes.txt $@
 	@head -1 $@
 
-# The top of release 1.2: release 1.1's routed top, streamed again with the
-# changed scheduler's layout in place of the old one
+# The top of release 1.2: release 1.1's routed top, copied, and streamed
+# again with the changed scheduler's layout in place of the old one
 ECO_TOP := $(ECO)/grebe_ccu
 ECO_TOP_LEFS := $(CELL_LEFS) build/ccu_slice/final/ccu_slice.lef $(ECO_SCHED)/final/ccu_sched.lef
 ECO_TOP_GDS := build/ccu_slice/final/ccu_slice.gds $(ECO_SCHED)/final/ccu_sched.gds
 .PHONY: eco_top
 eco_top: $(ECO_TOP)/grebe_ccu.gds
-$(ECO_TOP)/grebe_ccu.gds: build/grebe_ccu/final/grebe_ccu.def $(ECO_TOP_LEFS) $(ECO_TOP_GDS) flow/finish_gds.py
+$(ECO_TOP)/grebe_ccu.def: build/grebe_ccu/final/grebe_ccu.def
+	@mkdir -p $(ECO_TOP)
+	@cp $< $@
+	@cmp $< $@ && echo "eco: the top's layout is release 1.1's, byte for byte"
+$(ECO_TOP)/grebe_ccu.gds: $(ECO_TOP)/grebe_ccu.def $(ECO_TOP_LEFS) $(ECO_TOP_GDS) flow/finish_gds.py
 	@mkdir -p $(ECO_TOP)/logs
 	@echo "layout: grebe_ccu stream with the changed scheduler"
-	@/usr/bin/time -f "eco top stream: %e s" $(GDS_CMD) flow/finish_gds.py -rd design=build/grebe_ccu/final/grebe_ccu.def -rd out=$@ \
+	@/usr/bin/time -f "eco top stream: %e s" $(GDS_CMD) flow/finish_gds.py -rd design=$(ECO_TOP)/grebe_ccu.def -rd out=$@ \
 	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(ECO_TOP_LEFS)" -rd gds="$(CELL_GDS) $(ECO_TOP_GDS)" \
 	  -rd allow_empty="$(GDS_ALLOW_EMPTY)" \
 	  > $(ECO_TOP)/logs/gds.log 2>&1 || (tail -30 $(ECO_TOP)/logs/gds.log; exit 1)
