@@ -9,6 +9,8 @@ ECO_PATCH := eco/slot_cycles.patch
 ECO_SCHED := $(ECO)/ccu_sched
 ECO_RELEASE := build/ccu_sched
 ECO_ROUNDS := 3
+# Python with the klayout module, for the picture
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 .PHONY: eco eco_src eco_synth eco_layout
 
@@ -33,6 +35,12 @@ eco: eco_src
 	@$(MAKE) --no-print-directory eco_layout LEVEL=ccu_sched BUILD=$(ECO_SCHED) DESIGNS=$(ECO_SRC)/designs
 	@$(MAKE) --no-print-directory gds views image files LEVEL=ccu_sched BUILD=$(ECO_SCHED) DESIGNS=$(ECO_SRC)/designs \
 	  -o $(ECO_SCHED)/6_1_finish.odb
+	@$(MAKE) --no-print-directory $(ECO_SCHED)/final/ccu_sched_changes.png
+
+# Picture of the cells that the ECO added and removed
+$(ECO_SCHED)/final/ccu_sched_changes.png: $(ECO_SCHED)/6_0_eco.txt eco/eco_picture.py
+	@$(PYTHON_EXE) eco/eco_picture.py --before $(ECO_RELEASE)/final/ccu_sched.def --after $(ECO_SCHED)/final/ccu_sched.def \
+	  --lef $(filter-out %tech_1x_201209.lef,$(CELL_LEFS)) --out $@
 
 # Synthesis of the patched scheduler, with release 1.1's script and settings
 eco_synth: $(ECO_SRC)/patched.txt
