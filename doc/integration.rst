@@ -315,6 +315,16 @@ checksums in ``files.txt`` there. The partitions' own views stand under
    * - SDC
      - the block's constraints in functional and shift modes, written out from the final database, with the port budgets above
 
+Release 1.2 changes the scheduler by a functional ECO on release 1.1's
+routed database, and ``make eco eco_top`` writes its views. The scheduler's
+views then stand under ``build/eco/ccu_sched/final/`` (with its own
+``files.txt``), and the top's GDS, with the changed scheduler merged in, is
+``build/eco/grebe_ccu/grebe_ccu.gds``. Every other view of release 1.2 is
+release 1.1's. The scheduler's LEF is unchanged. Its Liberty is written again
+from the changed database (area 5,820.6 um2 against 5,816.7), and the top's
+sign-off of release 1.2 times the top with these views. The top's netlist, SPEF, SDC and
+Liberty are release 1.1's, since the top's database is not rebuilt.
+
 The figures that rest on the SRAMs' timing or power view are estimates,
 because the kit gives only a typical view: every timing path into or out of an
 SRAM (derated by 10% at the slow and fast corners), the power of each level
