@@ -174,9 +174,8 @@ def main():
     routed = Netlist(design_files.read_verilog([args.routed])[args.top], pins_of)
 
     # Endpoints that the equivalence checker found to differ
-    # A point is a register's data pin, or a clock gate's enable (data) or
-    # test enable (input).
-    kinds = {"data": ("D", "ENA"), "input": ("SE",)}
+    # A register's point is its data pin. A clock gate's points (its data and
+    # its latch input) both stand for its enable and test enable pins.
     new_points = endpoints(new, pins_of)
     changed = []
     for line in open(args.points):
@@ -184,14 +183,17 @@ def main():
         if not line or line.startswith("#"):
             continue
         name, _, kind = line.rpartition(":")
-        if kind not in kinds or name not in new.module.instances:
+        if kind not in ("data", "input") or name not in new.module.instances:
             raise SystemExit(f"eco_cones: cannot read point '{line}'")
-        pins = [pin for pin in kinds[kind] if pin in new.module.instances[name][1]]
-        if len(pins) != 1:
-            raise SystemExit(f"eco_cones: point '{line}' names no single pin of {new.master(name)}")
         if name not in routed.module.instances:
             raise SystemExit(f"eco_cones: {name} is not in the routed netlist")
-        changed.append((name, pins[0]))
+        master = new.master(name)
+        pins = ["ENA", "SE"] if master.startswith("ICG") else ["D"] if kind == "data" else []
+        if not pins or any(pin not in new.module.instances[name][1] for pin in pins):
+            raise SystemExit(f"eco_cones: point '{line}' names no pin of {master}")
+        for pin in pins:
+            if (name, pin) not in changed:
+                changed.append((name, pin))
     print(f"eco_cones: {len(changed)} endpoints changed")
 
     # Nets of the routed netlist by form, for reuse
