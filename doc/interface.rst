@@ -30,6 +30,12 @@ Time in the block is counted in two ways.
   counters read this value in every partition, because all partitions leave
   reset on the same edge.
 
+After a core reset ``T`` is 0 until the SRAM clear sweep ends. It starts to
+count in cycle number 128, the first cycle after the sweep, and advances at
+the end of every ``SLOT_CYCLES``-th cycle from there. At the reset value of 2
+the slot count in cycle ``c`` is therefore ``floor((c - 128) / 2)`` until
+``SLOT_CYCLES`` is written.
+
 An event *registered at edge E* has the cycle number of the cycle that begins
 with E. A transfer on a valid/ready port is registered at the edge that ends
 the cycle in which ``valid`` and ``ready`` are both high, so a mark presented
@@ -653,6 +659,14 @@ The calendar has 512 slots of up to five destination IDs. The drain pointer
 (as a signed difference), the drain reads slot ``N`` and ``N`` advances by one,
 except that it waits one cycle when an insert reads the same SRAM bank in that
 cycle.
+
+A destination that the drain makes eligible by reading slot ``N`` in cycle
+``c`` can be granted from cycle ``c + 6``. It is granted in that cycle when
+nothing holds it back: its slice's lane into the destination table is free
+(see "Load on one slice"), its window is open, its VC has a credit, and the
+gate grants no other destination in that cycle. Because the drain reads slot
+``N`` no earlier than the first cycle in which ``T`` is ``N``, no entry is
+granted before the sixth cycle after the start of its slot.
 
 An insert or reschedule for slot ``s`` is written to slot ``N + min(max(s - N,
 1), 511)``, with ``s - N`` as a signed 16-bit value, so it never lands in a

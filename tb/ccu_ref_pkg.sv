@@ -10,6 +10,7 @@ package ccu_ref_pkg;
   localparam longint FAR            = 64'sd1 << 40;
   localparam int     GAP_MIN        = 16;
   localparam int     GAP_MAX        = 8191;
+  localparam int     DRAIN_TO_GRANT = 6;
 
   typedef enum int {TOKEN_NONE, TOKEN_PRESENT, TOKEN_MAYBE} token_state_t;
 
@@ -115,6 +116,12 @@ package ccu_ref_pkg;
     longint base_cycle;
     longint base_slot;
 
+    // T is known to the cycle from a core reset until SLOT_CYCLES is written
+    bit     time_exact;
+    int     drain_to_grant;
+    longint pace_earliest[DESTS];
+    bit     pace_exact[DESTS];
+
     // offset from the bench slot count to the design's slot count
     bit     offset_known;
     longint offset_low;
@@ -179,6 +186,7 @@ package ccu_ref_pkg;
       record_latency_max = 32;
       notice_latency_max = 32;
       pace_tolerance     = 0;
+      drain_to_grant     = DRAIN_TO_GRANT;
       reset(0);
     endfunction
 
@@ -191,9 +199,10 @@ package ccu_ref_pkg;
 
     function void reset(longint cycle);
       slot_cycles  = SLOT_CYCLES_RESET;
-      base_cycle   = 0;
+      base_cycle   = SWEEP_CYCLES;
       base_slot    = 0;
-      offset_known = 0;
+      time_exact   = 1;
+      offset_known = 1;
       offset_low   = 0;
       offset_high  = 0;
       overrun_grants = 0;
@@ -232,13 +241,21 @@ package ccu_ref_pkg;
         last_grant[d]         = -FAR;
         live_from[d]          = cycle;
         listed[d]             = 0;
+        pace_earliest[d]      = -FAR;
+        pace_exact[d]         = 0;
       end
     endfunction
 
     // Time base
 
     function longint slot_at(longint cycle);
+      if (time_exact && cycle < base_cycle) return base_slot;
       return base_slot + floor_div(cycle - base_cycle, slot_cycles);
+    endfunction
+
+    // Slots of slack on either side of a time read from slot_at
+    function int time_slack();
+      return time_exact ? 0 : 1;
     endfunction
 
     function longint cycle_of_slot(longint slot);
@@ -257,6 +274,7 @@ package ccu_ref_pkg;
       base_cycle  = last;
       base_slot   = slot_then;
       slot_cycles = cycles;
+      time_exact  = 0;
       for (int d = 0; d < DESTS; d++) begin
         departure_low[d]  = departure_low[d] - 16 * error_slots;
         departure_high[d] = departure_high[d] + 16 * error_slots;
@@ -271,8 +289,8 @@ package ccu_ref_pkg;
       longint low;
       longint high;
       longint shift;
-      low  = value - slot_at(last) - 1;
-      high = value - slot_at(first) + 1;
+      low  = value - slot_at(last) - time_slack();
+      high = value - slot_at(first) + time_slack();
       if (!offset_known) begin
         offset_known = 1;
         offset_low   = low;
@@ -376,8 +394,8 @@ package ccu_ref_pkg;
           word_touched[dest]       = 1;
           previous_gap_until[dest] = -FAR;
           departure_known[dest]    = 1;
-          departure_low[dest]      = 16 * (slot_at(first) - 1);
-          departure_high[dest]     = 16 * (slot_at(last) + 1);
+          departure_low[dest]      = 16 * (slot_at(first) - time_slack());
+          departure_high[dest]     = 16 * (slot_at(last) + time_slack());
           unsettled_until[dest]    = -FAR;
           reschedules[dest]        = 0;
           token[dest]              = TOKEN_PRESENT;
@@ -536,8 +554,8 @@ package ccu_ref_pkg;
         if (cycle > unsettled_until[dest]) unsettled_low[dest] = departure_low[dest];
         else unsettled_low[dest] = min2(unsettled_low[dest], departure_low[dest]);
         unsettled_until[dest] = last + 8;
-        now_low  = 16 * (slot_at(first) - 1);
-        now_high = 16 * (slot_at(last) + 1);
+        now_low  = 16 * (slot_at(first) - time_slack());
+        now_high = 16 * (slot_at(last) + time_slack());
         if (overflow) begin
           departure_low[dest]  = min2(departure_low[dest], now_low + GAP_MIN);
           departure_high[dest] = max2(departure_high[dest], now_high + GAP_MAX);
@@ -606,13 +624,25 @@ package ccu_ref_pkg;
         if (inflight[dest] >= limit[dest]) overrun_grants++;
       end
 
-      // pacing
+      // pacing: with T known to the cycle, no grant comes before the drain
+      // of its departure slot plus the drain-to-grant latency
       slot = slot_at(cycle);
+      pace_exact[dest]    = 0;
+      pace_earliest[dest] = -FAR;
       if (departure_known[dest]) begin
         earliest = departure_low[dest];
         if (cycle <= unsettled_until[dest]) earliest = min2(earliest, unsettled_low[dest]);
         earliest = floor_div(earliest, 16) - pace_tolerance;
-        if (slot < earliest) begin
+        if (time_exact) begin
+          pace_earliest[dest] = cycle_of_slot(earliest) + drain_to_grant;
+          pace_exact[dest]    = (departure_low[dest] == departure_high[dest]) && (cycle > unsettled_until[dest]);
+          if (cycle < pace_earliest[dest]) begin
+            gap_range(dest, gap_low, gap_high);
+            fail($sformatf("cycle %0d: destination 0x%03x granted before cycle %0d, the drain of its earliest departure slot %0d plus %0d (departure %0d..%0d, gap %0d..%0d, last grant at cycle %0d)",
+                           cycle, dest, pace_earliest[dest], earliest, drain_to_grant, departure_low[dest],
+                           departure_high[dest], gap_low, gap_high, last_grant[dest]));
+          end
+        end else if (slot < earliest) begin
           gap_range(dest, gap_low, gap_high);
           fail($sformatf("cycle %0d: destination 0x%03x granted at slot %0d, before its earliest departure slot %0d (gap %0d..%0d, last grant at cycle %0d)",
                          cycle, dest, slot, earliest + pace_tolerance, gap_low, gap_high, last_grant[dest]));
@@ -623,7 +653,7 @@ package ccu_ref_pkg;
       if (token[dest] == TOKEN_PRESENT && departure_known[dest]) begin
         gap_range_at(dest, cycle, gap_low, gap_high);
         clamp_interval(departure_low[dest] + gap_low, departure_high[dest] + gap_high,
-                       16 * (slot - 1), 16 * (slot_at(cycle + notice_latency_max) + 1),
+                       16 * (slot - time_slack()), 16 * (slot_at(cycle + notice_latency_max) + time_slack()),
                        gap_low, gap_high, result_low, result_high);
         departure_low[dest]  = result_low;
         departure_high[dest] = result_high;
@@ -773,7 +803,7 @@ package ccu_ref_pkg;
       if (departure_known[dest] && offset_known) begin
         low  = departure_low[dest] + 16 * offset_low;
         high = departure_high[dest] + 16 * offset_high;
-        if (reschedules[dest] >= 4) high = max2(high, 16 * (slot_at(probe_cycle) + offset_high + 1));
+        if (reschedules[dest] >= 4) high = max2(high, 16 * (slot_at(probe_cycle) + offset_high + time_slack()));
         if (high - low < 65536) begin
           unwrapped = low + positive_mod(departure_read - low, 65536);
           if (unwrapped > high) begin
