@@ -147,12 +147,30 @@ destination on ``grant_dest`` and its VC on ``grant_vc`` (always
 ``grant_dest[2:0]``). ``grant_dest`` and ``grant_vc`` are undefined while
 ``grant_valid`` is low. At most one grant is made in a cycle.
 
-The testbench resolves pacing to one cycle for a destination alone on its VC,
-whose grants must keep ``SLOT_CYCLES`` cycles for every slot between their
-departures and may be one cycle late, plus the cycles just before in which
-other grants were made (so at two cycles a slot, a grant one slot early
-fails). Every other grant is checked against the earliest departure slot that
-the reference model allows for it, with no slot of tolerance.
+The testbench holds every grant to the calendar rules. From a core reset
+until ``SLOT_CYCLES`` is first written it knows ``T`` in every cycle, and no
+grant may come before the sixth cycle after the start of the earliest
+departure slot that the reference model allows for the destination. That
+slot is exact once a probe has read the departure back, and it stays exact
+over later grant notices as long as each grant comes less than a gap after
+its departure, because such a notice moves the departure on by exactly one
+gap. A grant with an exact departure must come in that sixth cycle. It may
+come one cycle later when the drain waited on its bank, and later still by
+the number of cycles just before it in which other grants were made, because
+the order in which the pickers and the gate serve candidates that are ready
+together is left to them. The testbench checks this with six destinations on
+one VC and two on another. For a destination alone on its VC it also checks
+that the grants keep ``SLOT_CYCLES`` cycles for every slot between their
+departures, with the same allowance.
+
+After a write of ``SLOT_CYCLES`` the testbench knows ``T`` only to within the
+ring access that made the write. A grant is then checked against the slot of
+the earliest departure that the model allows, with no slot of tolerance. The
+model does not follow the drain pointer, the spill of full slots, the drain's
+waits or the queue of due notices, which can only delay a grant. Those delays
+are bounded only by the testbench's liveness check, and an entry that the
+calendar places later than its departure slot is checked against its
+departure slot.
 
 The scheduler keeps one credit counter per VC. A grant needs a credit on its
 VC and takes it. A pulse on ``credit_return[v]`` (high for one cycle) returns

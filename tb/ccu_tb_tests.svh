@@ -772,6 +772,105 @@
     bit     clamped;
   } collision_t;
 
+  // Pacing under contention. Six destinations share one channel and two
+  // more share another, at gaps of 108 to 146 slots, so their departures meet
+  // now and then. A probe between two grants pins each departure, after
+  // which every grant must come exactly DRAIN_TO_GRANT cycles after the drain
+  // of its departure slot, or later by one cycle for a drain that waited on
+  // its bank and by the unbroken run of other grants just before it.
+  task automatic pacing_under_contention(input int vcs[2], input int grants);
+    int          dests[$];
+    int          rates[$];
+    int          limits[$];
+    longint      targets[$];
+    int          on_time;
+    int          delayed;
+    int          drain_waits;
+    int          unknown;
+    int          worst;
+    int          late;
+    int          blocked;
+
+    // pick unused local IDs on the two channels, spread over the slices
+    for (int k = 40; k < DESTS_PER_SLICE && dests.size() < 8; k++) begin
+      int vc;
+      vc = dest_of(0, k) & 7;
+      if ((dests.size() < 6 && vc == vcs[0]) || (dests.size() >= 6 && vc == vcs[1]))
+        dests.push_back(dest_of(dests.size() % SLICES, k));
+    end
+    rates = '{28, 30, 32, 34, 36, 38, 31, 35};
+    foreach (dests[i]) begin
+      limits.push_back(65536);
+      pace_watch[dests[i]] = 1;
+    end
+    enable_list(dests, rates, limits);
+    foreach (dests[i]) wait_grant_count(dests[i], 1, 4000);
+
+    // read each departure back between two of its grants, each slice apart
+    for (int s = 0; s < SLICES; s++) begin
+      automatic int slice = s;
+      audit_jobs++;
+      fork
+        begin
+          logic [63:0] word;
+          logic [3:0]  flags;
+          longint      count_then;
+          bit          pinned;
+          foreach (dests[i]) begin
+            if ((dests[i] >> 8) != slice) continue;
+            pinned = 0;
+            for (int attempt = 0; attempt < 3 && !pinned; attempt++) begin
+              wait_grant_count(dests[i], grant_count[dests[i]] + 1, 4000);
+              wait_until_cycle(last_grant_cycle[dests[i]] + 24);
+              count_then = grant_count[dests[i]];
+              probe(dests[i], 0, word, flags);
+              if (grant_count[dests[i]] == count_then) begin
+                model.check_rate_word(dests[i], word, cycle);
+                pinned = 1;
+              end
+            end
+            if (!pinned) bench_fail($sformatf("no probe of destination 0x%03x fell between two of its grants", dests[i]));
+            pace_late[dests[i]].delete();
+            pace_blocked[dests[i]].delete();
+          end
+          audit_jobs--;
+        end
+      join_none
+    end
+    wait (audit_jobs == 0);
+    foreach (dests[i]) targets.push_back(grant_count[dests[i]] + grants);
+    foreach (dests[i]) wait_grant_count(dests[i], targets[i], 400 * grants);
+
+    on_time     = 0;
+    delayed     = 0;
+    drain_waits = 0;
+    unknown     = 0;
+    worst       = 0;
+    foreach (dests[i]) begin
+      pace_watch[dests[i]] = 0;
+      foreach (pace_late[dests[i]][k]) begin
+        late    = int'(pace_late[dests[i]][k]);
+        blocked = pace_blocked[dests[i]][k];
+        if (late < 0) begin
+          unknown++;
+        end else begin
+          if (late == 0) on_time++;
+          else delayed++;
+          if (late == 1 && blocked == 0) drain_waits++;
+          if (late > worst) worst = late;
+          if (late > blocked + 1)
+            bench_fail($sformatf("destination 0x%03x granted %0d cycles after the drain of its departure slot plus %0d, with only %0d grants just before it",
+                                 dests[i], late, DRAIN_TO_GRANT, blocked));
+        end
+      end
+    end
+    note($sformatf("pacing under contention: %0d grants on time, %0d delayed (at most %0d cycles, %0d with no grant just before), %0d without a known departure",
+                   on_time, delayed, worst, drain_waits, unknown));
+    if (unknown > 0) bench_fail($sformatf("%0d grants under contention had no departure known to the slot", unknown));
+    if (on_time == 0 || delayed == 0) bench_fail("pacing under contention: the grants did not include both on-time and delayed ones");
+    foreach (dests[i]) disable_dest(dests[i]);
+  endtask
+
   task automatic test_collisions();
     int         dest;
     int         dests[$];
@@ -798,6 +897,9 @@
     start_grants();
     packer_latency_min = 1;
     packer_latency_max = 6;
+
+    // several destinations on one channel, paced to the cycle
+    pacing_under_contention('{5, 6}, 12);
 
     // grant and acknowledgment of one destination in one cycle
     dest = dest_of(1, 0);

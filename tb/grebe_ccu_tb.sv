@@ -247,6 +247,7 @@ module grebe_ccu_tb;
   bit         pace_watch[DESTS];
   longint     pace_history[DESTS][$];
   int         pace_blocked[DESTS][$];
+  longint     pace_late[DESTS][$];
   longint     last_any_grant;
   int         grant_streak;
 
@@ -408,6 +409,7 @@ module grebe_ccu_tb;
       pace_watch[d]          = 0;
       pace_history[d].delete();
       pace_blocked[d].delete();
+      pace_late[d].delete();
       grant_count[d]         = 0;
       last_grant_cycle[d]    = -FAR;
       pending_enable[d]      = 0;
@@ -568,6 +570,7 @@ module grebe_ccu_tb;
     if (pace_watch[dest]) begin
       pace_history[dest].push_back(cycle);
       pace_blocked[dest].push_back(grant_streak - 1);
+      pace_late[dest].push_back(model.pace_exact[dest] ? cycle - model.pace_earliest[dest] : -1);
     end
     grant_count[dest]++;
     last_grant_cycle[dest]         = cycle;
