@@ -238,3 +238,8 @@ reason = "held request and response values, captured only after the synchronized
 
 [power]
 workload = "test=workload +ring_ns=10"
+
+# A calendar that places every entry one slot early
+[[fault]]
+patch = "tests/faults/calendar_one_slot_early.patch"
+fails = "bench:run/test=collisions"
