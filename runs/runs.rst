@@ -310,6 +310,17 @@ and wires are estimated from placement. Area is standard-cell area.
      - 0
      - 2,140 of its own
 
+   * - R015
+     - RTL of release 1.1, bench as committed with this record
+     - all three
+     - bench, coverage and mutants at every level, 12 of 12 runs pass; scheduler faults check passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
 
 Records
 -------
@@ -328,3 +339,4 @@ Records
 * R012_eco_stage.rst: the ECO stage on the routed database.
 * R013_release.rst: release 1.0 built and signed off from a clean checkout.
 * R014_closure.rst: the M1 doglegs, the ECO stage's second route, the top's global route, and release 1.1 signed off from a clean checkout.
+* R015_pacing.rst: the pacing check held to the cycle under contention, and the fault of a calendar one slot early.
