@@ -30,6 +30,12 @@ Time in the block is counted in two ways.
   counters read this value in every partition, because all partitions leave
   reset on the same edge.
 
+After a core reset ``T`` is 0 until the SRAM clear sweep ends. It starts to
+count in cycle number 128, the first cycle after the sweep, and advances at
+the end of every ``SLOT_CYCLES``-th cycle from there. At the reset value of 2
+the slot count in cycle ``c`` is therefore ``floor((c - 128) / 2)`` until
+``SLOT_CYCLES`` is written.
+
 An event *registered at edge E* has the cycle number of the cycle that begins
 with E. A transfer on a valid/ready port is registered at the edge that ends
 the cycle in which ``valid`` and ``ready`` are both high, so a mark presented
@@ -141,12 +147,30 @@ destination on ``grant_dest`` and its VC on ``grant_vc`` (always
 ``grant_dest[2:0]``). ``grant_dest`` and ``grant_vc`` are undefined while
 ``grant_valid`` is low. At most one grant is made in a cycle.
 
-The testbench resolves pacing to one cycle for a destination alone on its VC,
-whose grants must keep ``SLOT_CYCLES`` cycles for every slot between their
-departures and may be one cycle late, plus the cycles just before in which
-other grants were made (so at two cycles a slot, a grant one slot early
-fails). Every other grant is checked against the earliest departure slot that
-the reference model allows for it, with no slot of tolerance.
+The testbench holds every grant to the calendar rules. From a core reset
+until ``SLOT_CYCLES`` is first written it knows ``T`` in every cycle, and no
+grant may come before the sixth cycle after the start of the earliest
+departure slot that the reference model allows for the destination. That
+slot is exact once a probe has read the departure back, and it stays exact
+over later grant notices as long as each grant comes less than a gap after
+its departure, because such a notice moves the departure on by exactly one
+gap. A grant with an exact departure must come in that sixth cycle. It may
+come one cycle later when the drain waited on its bank, and later still by
+the number of cycles just before it in which other grants were made, because
+the order in which the pickers and the gate serve candidates that are ready
+together is left to them. The testbench checks this with six destinations on
+one VC and two on another. For a destination alone on its VC it also checks
+that the grants keep ``SLOT_CYCLES`` cycles for every slot between their
+departures, with the same allowance.
+
+After a write of ``SLOT_CYCLES`` the testbench knows ``T`` only to within the
+ring access that made the write. A grant is then checked against the slot of
+the earliest departure that the model allows, with no slot of tolerance. The
+model does not follow the drain pointer, the spill of full slots, the drain's
+waits or the queue of due notices, which can only delay a grant. Those delays
+are bounded only by the testbench's liveness check, and an entry that the
+calendar places later than its departure slot is checked against its
+departure slot.
 
 The scheduler keeps one credit counter per VC. A grant needs a credit on its
 VC and takes it. A pulse on ``credit_return[v]`` (high for one cycle) returns
@@ -653,6 +677,14 @@ The calendar has 512 slots of up to five destination IDs. The drain pointer
 (as a signed difference), the drain reads slot ``N`` and ``N`` advances by one,
 except that it waits one cycle when an insert reads the same SRAM bank in that
 cycle.
+
+A destination that the drain makes eligible by reading slot ``N`` in cycle
+``c`` can be granted from cycle ``c + 6``. It is granted in that cycle when
+nothing holds it back: its slice's lane into the destination table is free
+(see "Load on one slice"), its window is open, its VC has a credit, and the
+gate grants no other destination in that cycle. Because the drain reads slot
+``N`` no earlier than the first cycle in which ``T`` is ``N``, no entry is
+granted before the sixth cycle after the start of its slot.
 
 An insert or reschedule for slot ``s`` is written to slot ``N + min(max(s - N,
 1), 511)``, with ``s - N`` as a signed 16-bit value, so it never lands in a

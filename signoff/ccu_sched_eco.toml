@@ -39,3 +39,10 @@ max = 53
 [[goal]]
 figure = "nets_rerouted"
 max = 399
+
+# A calendar that places every entry one slot early, planted in the RTL and
+# carried into the patched copy that the testbench reads
+[[fault]]
+patch = "tests/faults/calendar_one_slot_early.patch"
+build = "make eco_src"
+fails = "bench:run/test=collisions"
