@@ -21,17 +21,6 @@ legal value:
   for 1,600 cycles instead of at 1 for 800, so the same 800 slots pass.
 No run fails after the move.
 
---- a/rtl/ccu_sched_regs.sv
-+++ b/rtl/ccu_sched_regs.sv
-@@ -70,7 +70,7 @@
-         end
-         SCHED_SLOT_CYCLES: begin
-           read_only = 1'b0;
--          rejected  = (reg_wdata < 32'd1) || (reg_wdata > 32'd8);
-+          rejected  = (reg_wdata < 32'd2) || (reg_wdata > 32'd8);
-           reg_rdata = REG_DATA_W'(slot_cycles);
-         end
-         SCHED_START: begin
 diff --git a/doc/interface.rst b/doc/interface.rst
 index d1ec049..c4d26ba 100644
 --- a/doc/interface.rst
@@ -70,6 +59,19 @@ index d1ec049..c4d26ba 100644
  
  Credits and the injection gate
  ------------------------------
+diff --git a/rtl/ccu_sched_regs.sv b/rtl/ccu_sched_regs.sv
+index 0acb523..d3c6dcf 100644
+--- a/rtl/ccu_sched_regs.sv
++++ b/rtl/ccu_sched_regs.sv
+@@ -70,7 +70,7 @@ module ccu_sched_regs
+         end
+         SCHED_SLOT_CYCLES: begin
+           read_only = 1'b0;
+-          rejected  = (reg_wdata < 32'd1) || (reg_wdata > 32'd8);
++          rejected  = (reg_wdata < 32'd2) || (reg_wdata > 32'd8);
+           reg_rdata = REG_DATA_W'(slot_cycles);
+         end
+         SCHED_START: begin
 diff --git a/tb/ccu_ref_pkg.sv b/tb/ccu_ref_pkg.sv
 index 026ba56..fd7092a 100644
 --- a/tb/ccu_ref_pkg.sv
@@ -96,10 +98,10 @@ index 026ba56..fd7092a 100644
      // Relative times across it are then uncertain by the returned number of
      // slots, which widens every departure the model holds.
 diff --git a/tb/ccu_tb_tests.svh b/tb/ccu_tb_tests.svh
-index 37ace0c..787f5ef 100644
+index 71cea67..94889ed 100644
 --- a/tb/ccu_tb_tests.svh
 +++ b/tb/ccu_tb_tests.svh
-@@ -1048,8 +1048,6 @@
+@@ -1051,8 +1051,6 @@
      int     starved;
  
      power_on(2.5);
@@ -108,7 +110,7 @@ index 37ace0c..787f5ef 100644
      for (int s = 0; s < SLICES; s++) begin
        automatic int slice = s;
        config_jobs++;
-@@ -1118,7 +1116,7 @@
+@@ -1121,7 +1119,7 @@
      for (int round = 0; round < 2; round++) begin
        int stale;
        stale = (round == 0) ? 3000 : 5000;
@@ -117,7 +119,7 @@ index 37ace0c..787f5ef 100644
        note($sformatf("window of 0x%03x closed for %0d slots, reopening", third, stale));
        send_ack(third, 512, number);
        wait_grant(third, closed, 400, granted);
-@@ -1160,9 +1158,6 @@
+@@ -1163,9 +1161,6 @@
        end
      end
  
@@ -127,7 +129,7 @@ index 37ace0c..787f5ef 100644
      quiesce();
      audit.delete();
      foreach (everyone[i]) if (i % 47 == 0) audit.push_back(everyone[i]);
-@@ -1391,8 +1386,8 @@
+@@ -1394,8 +1389,8 @@
        reg_check(NODE_SCHEDULER, SCHED_INIT_CREDIT + v, 17 * v, "INIT_CREDIT");
        init_shadow[v] = 17 * v;
      end
@@ -138,7 +140,7 @@ index 37ace0c..787f5ef 100644
      set_slot_cycles(8);
      reg_check(NODE_SCHEDULER, SCHED_SLOT_CYCLES, 8, "SLOT_CYCLES");
      set_slot_cycles(2);
-@@ -1639,6 +1634,23 @@
+@@ -1642,6 +1637,23 @@
                     model.slot_cycles, dests.size(), grants - 1, late));
    endtask
  
@@ -162,7 +164,7 @@ index 37ace0c..787f5ef 100644
    task automatic test_slot_cycles();
      int     dests[$];
      int     rates[$];
-@@ -1656,7 +1668,7 @@
+@@ -1659,7 +1671,7 @@
      int     far[$];
      int     pace_dests[$];
      int     pace_rates[$];
@@ -171,7 +173,7 @@ index 37ace0c..787f5ef 100644
  
      power_on(2.5);
      for (int s = 0; s < SLICES; s++) begin
-@@ -1703,7 +1715,7 @@
+@@ -1706,7 +1718,7 @@
      end
  
      // lowest rate: entries about 505 slots past the drain pointer, near the
@@ -180,7 +182,7 @@ index 37ace0c..787f5ef 100644
      set_slot_cycles(8);
      for (int k = 0; k < 16; k++) begin
        slowest.push_back(dest_of(k % SLICES, 30 + k));
-@@ -1712,8 +1724,8 @@
+@@ -1715,8 +1727,8 @@
      end
      enable_list(slowest, slowest_rates, slowest_limits);
      wait_cycles(200);
@@ -191,7 +193,7 @@ index 37ace0c..787f5ef 100644
      foreach (slowest[i])
        if (grant_count[slowest[i]] < 2)
          bench_fail($sformatf("destination 0x%03x at the lowest rate granted %0d times in 512 slots", slowest[i],
-@@ -1733,6 +1745,9 @@
+@@ -1736,6 +1748,9 @@
      foreach (far[i]) wait_grant_count(far[i], 3, 2 * 512 * 8 + 2000);
      foreach (far[i]) enable_dest(far[i], RATE_MIN, 0);
  
