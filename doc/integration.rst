@@ -321,7 +321,7 @@ views then stand under ``build/eco/ccu_sched/final/`` (with its own
 ``files.txt``), and the top's GDS, with the changed scheduler merged in, is
 ``build/eco/grebe_ccu/grebe_ccu.gds``. Every other view of release 1.2 is
 release 1.1's. The scheduler's LEF is unchanged. Its Liberty is written again
-from the changed database (area 5,820.6 um2 against 5,816.7), and the top's
+from the changed database (area 5,820.6 um2 against 5,816.7 in run R015), and the top's
 sign-off of release 1.2 times the top with these views. The top's netlist, SPEF, SDC and
 Liberty are release 1.1's, since the top's database is not rebuilt.
 
