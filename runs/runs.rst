@@ -321,6 +321,50 @@ and wires are estimated from placement. Area is standard-cell area.
      - n/a
      - n/a
 
+   * - R015
+     - b47ba23
+     - ccu_slice, ccu_sched (release 1.2)
+     - first clean run of release 1.2: ``make signoff`` through the ECO and the own checks; the slice's and the changed scheduler's sign-off failed gatesim (``test=one_slice``, a bench allowance); stopped before the top
+     - +67.4 / +38.8
+     - 0
+     - +16.4 / +17.4 (FF)
+     - n/a
+     - 0
+     - n/a
+
+   * - R015
+     - c4c1a25
+     - ccu_slice
+     - release 1.2 (release 1.1's slice, patched testbench), recorded whole sign-off from a clean checkout, SIGNOFF PASS
+     - +67.4
+     - 0
+     - +16.4 (FF)
+     - release 1.1's route
+     - 0
+     - 2,806
+
+   * - R015
+     - c4c1a25
+     - ccu_sched
+     - release 1.2, functional ECO on release 1.1's routed database (92 cells added, 53 removed, 344 nets routed again), recorded whole sign-off, SIGNOFF PASS with frozen check and goals
+     - +38.8
+     - 0
+     - +17.4 (FF)
+     - incremental route only
+     - 0
+     - 4,720
+
+   * - R015
+     - c4c1a25
+     - grebe_ccu
+     - release 1.2 (release 1.1's top on the changed scheduler's views), recorded whole sign-off, SIGNOFF PASS
+     - +84.7
+     - 0
+     - +17.7 (FF)
+     - release 1.1's route
+     - 0
+     - 2,140 of its own
+
 
 Records
 -------
@@ -339,4 +383,5 @@ Records
 * R012_eco_stage.rst: the ECO stage on the routed database.
 * R013_release.rst: release 1.0 built and signed off from a clean checkout.
 * R014_closure.rst: the M1 doglegs, the ECO stage's second route, the top's global route, and release 1.1 signed off from a clean checkout.
+* R015_release_1_2.rst: release 1.2, ``SLOT_CYCLES`` 2 to 8 as a functional ECO on release 1.1's routed scheduler, signed off from a clean checkout.
 * R016_pacing.rst: the pacing check held to the cycle under contention, and the fault of a calendar one slot early.
