@@ -61,7 +61,8 @@ enable moved. The plan, written before the layout::
   eco_cones: 53 cells to remove, 266 nets whose pins change
 
 The routed netlist with the 92 cells added was then proved equivalent to the
-new synthesis, register by register, in 9 s, so one round of cones sufficed. The goals of ``signoff/ccu_sched_eco.toml`` come from this plan:
+new synthesis, register by register (the second comparison of ``make eco``),
+so one round of cones sufficed. The goals of ``signoff/ccu_sched_eco.toml`` come from this plan:
 at most 92 cells added and 53 removed, and at most 399 nets routed again,
 the plan's 266 with half as many again for neighbours that the detailed
 router lays anew.
@@ -80,7 +81,8 @@ The ECO on the routed database
   eco: 158971 fillers put back, 361 under new cells
   eco: 92 cells added, 53 removed, 0 resized, 0 moved, 266 nets routed again, 361 fillers under new cells
 
-Detailed routing ended with no violation, and the stage's checks passed. The
+Detailed routing ended with no violation (the stage's log and its empty DRC
+reports), and the stage's checks passed. The
 53 gates removed are those that the plan named, cell for cell.
 
 .. image:: img/ccu_sched_eco_changes.png
