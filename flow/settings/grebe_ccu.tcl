@@ -19,8 +19,14 @@ set macro_halo 1.08
 set macro_channel 0.0
 
 # Routing layers
+# The clock tree stays on M4 and M5, the layers of the partitions' pins. Its
+# wires to the partitions' clock pins carry double spacing, and on M6 they
+# took the tracks that the buses held on M6 need in the gcell row across the
+# partitions' south edges, where each partition's clock, reset, slice_id and
+# scan pins stand within 1.8 um: the last global route ended up to 3 tracks
+# over on those M6 edges, at every placement draw that overflowed there.
 set signal_layers {M2 M7}
-set clock_layers {M4 M7}
+set clock_layers {M4 M5}
 set pin_layers {M4 M5}
 
 # Pins by edge
@@ -72,13 +78,20 @@ set spare_sample_step 2.16
 set spare_pin_band 4.32
 
 # Repair margins, in ps
+# The top's queues stand in the spine under their slices, and their scan
+# links from flop to flop leave the clock tree with little fast hold slack
+# (12 to 15 ps on the links read, with the 10 ps of hold uncertainty). A margin
+# of 20 ps put a hold buffer on nearly every link: some 2,000 in the spine,
+# up to 350 in one patch of 32 x 10 um, where the last global route ended
+# over M2 capacity. 10 ps keeps the ECO's 5 ps and the flow's small
+# difference from sign-off's extraction in hand.
 set setup_margin 10
-set hold_margin 20
+set hold_margin 10
 
 # Margins of the ECO on the routed database, in ps
 # The ECO mends what would fail sign-off, with 5 ps of hold for the small
 # difference between the flow's extraction and sign-off's. Padding every
-# path up to the flow's own 20 ps again took 1,572 cells at the top and left
+# path up to 20 ps again took 1,572 cells at the top and left
 # M1 knots under the new buffers that detailed routing could not untie.
 set eco_setup_margin 0
 set eco_hold_margin 5
