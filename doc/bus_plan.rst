@@ -147,7 +147,7 @@ As routed
 ~~~~~~~~~
 
 The table below gives each bus as the top's routed layout has it, from
-release 1.3 (commit 9e148e7, run R017). The length is
+release 1.3 (commit 875a14a, run R018). The length is
 that of the bus's longest bit, summed over every net of the top from the
 sending pin to the receiving pin through the top's repeaters. Each net counts whole, with its
 branches to other slices, and the wiring inside the partitions is not counted.
@@ -160,24 +160,24 @@ to slice 0 and the scheduler's hop to the die's pins.
 .. csv-table:: Buses as routed
    :header: "Bus", "Width a slice", "Stations", "Feedthroughs", "Longest bit", "Length (um)", "Wire on each layer (um)", "Repeaters"
 
-   "top to ``mark_in_*``", 58, "n/a", "none", "top to u_slice3/mark_in_data[41]", 48.3, "M2 8.4, M3 5.7, M4 15.6, M5 3.5, M6 10.1, M7 5.0", 3
-   "``mark_in_credit`` to top", 1, "n/a", "none", "u_slice1/mark_in_credit to top", 12.6, "M2 1.8, M3 0.7, M4 7.1, M5 3.0", 0
-   "top to ``ack_in_*``", 29, "n/a", "none", "top to u_slice3/ack_in_data[1]", 94.8, "M2 17.2, M3 4.6, M4 71.0, M5 2.1", 3
-   "``ack_in_credit`` to top", 1, "n/a", "none", "u_slice3/ack_in_credit to top", 35.2, "M4 30.7, M5 4.4", 0
-   "``slice_grant_*`` to ``grant_in_*``", 9, 0, "none", "u_sched/slice_grant_local[1] to u_slice0/grant_in_local[1]", 433.3, "M2 0.1, M3 0.3, M4 0.8, M5 1.1, M6 316.7, M7 114.2", 6
-   "``slice_due_*`` to ``due_in_*``", 9, 0, "none", "u_sched/slice_due_local[1] to u_slice0/due_in_local[1]", 407.7, "M2 0.2, M3 0.1, M4 0.4, M5 1.0, M6 293.5, M7 112.4", 6
-   "``time_out`` to ``time_in``", 16, 0, "none", "u_sched/time_out[8] to u_slice0/time_in[8]", 422.8, "M2 0.1, M3 0.2, M4 0.1, M5 1.4, M6 283.2, M7 137.7", 6
-   "``sched_out_*`` to ``sched_in_*``", 26, 0, "none", "u_slice0/sched_out_local[3] to u_sched/sched_in_local[3]", 490.2, "M2 0.7, M3 1.0, M4 0.7, M5 2.4, M6 291.2, M7 194.1", 17
-   "``sched_in_credit`` to ``sched_out_credit``", 1, 0, "none", "u_sched/sched_in_credit[0] to u_slice0/sched_out_credit", 419.2, "M2 0.1, M3 0.2, M4 0.3, M5 0.5, M6 299.9, M7 118.1", 5
-   "``window_out_*`` to ``window_in_*``", 10, 0, "none", "u_slice0/window_out_local[3] to u_sched/window_in_local[3]", 366.0, "M2 0.1, M3 0.1, M4 0.1, M5 0.6, M6 260.0, M7 105.0", 5
-   "``ring_out_*`` to ``ring_in_*``", 49, 0, "none", "top to u_slice0/ring_in_data[31]", 16.9, "M2 1.2, M3 8.5, M4 2.3, M5 4.9", 1
+   "top to ``mark_in_*``", 58, "n/a", "none", "top to u_slice3/mark_in_data[17]", 63.5, "M2 5.4, M3 3.4, M4 44.3, M5 10.4", 3
+   "``mark_in_credit`` to top", 1, "n/a", "none", "u_slice3/mark_in_credit to top", 15.5, "M2 3.4, M3 2.6, M4 8.8, M5 0.7", 0
+   "top to ``ack_in_*``", 29, "n/a", "none", "top to u_slice0/ack_in_data[4]", 77.7, "M2 11.4, M3 3.4, M4 50.7, M5 0.7, M6 11.5", 3
+   "``ack_in_credit`` to top", 1, "n/a", "none", "u_slice3/ack_in_credit to top", 38.4, "M3 2.9, M4 35.0, M5 0.5", 0
+   "``slice_grant_*`` to ``grant_in_*``", 9, 0, "none", "u_sched/slice_grant_local[4] to u_slice0/grant_in_local[4]", 436.7, "M2 0.2, M3 0.3, M4 0.2, M5 0.5, M6 333.7, M7 101.9", 6
+   "``slice_due_*`` to ``due_in_*``", 9, 0, "none", "u_sched/slice_due_valid[0] to u_slice0/due_in_valid", 410.2, "M2 0.3, M3 0.7, M4 0.4, M5 0.8, M6 295.0, M7 113.0", 6
+   "``time_out`` to ``time_in``", 16, 0, "none", "u_sched/time_out[5] to u_slice0/time_in[5]", 425.2, "M2 0.5, M3 0.2, M4 0.3, M5 1.7, M6 279.3, M7 143.2", 7
+   "``sched_out_*`` to ``sched_in_*``", 26, 0, "none", "u_slice0/sched_out_slot[0] to u_sched/sched_in_slot[0]", 423.6, "M2 0.3, M3 0.3, M4 0.4, M5 0.9, M6 287.4, M7 134.3", 8
+   "``sched_in_credit`` to ``sched_out_credit``", 1, 0, "none", "u_sched/sched_in_credit[0] to u_slice0/sched_out_credit", 391.3, "M2 0.1, M3 0.2, M4 0.1, M5 0.8, M6 299.7, M7 90.4", 5
+   "``window_out_*`` to ``window_in_*``", 10, 0, "none", "u_slice0/window_out_local[5] to u_sched/window_in_local[5]", 365.4, "M2 0.1, M3 0.1, M4 0.1, M5 0.6, M6 260.5, M7 103.9", 4
+   "``ring_out_*`` to ``ring_in_*``", 49, 0, "none", "top to u_slice0/ring_in_data[14]", 16.2, "M2 0.8, M3 5.1, M4 3.9, M5 6.4", 1
 
 Every bus has its planned width, no bus between two partitions has a station,
 and no bus has a feedthrough. The buses between the scheduler and the slices
 keep to their M6 run and M7 drops: of their longest bits (between the
-scheduler and slice 0), 366 to 490 um long with 5 to 17 repeaters, 260 to
-317 um lie on M6 and 105 to 194 um on M7, where they drop to the repeaters in
-the spine and to the pins, and under 5 um on the layers below. ``make
+scheduler and slice 0), 365 to 437 um long with 4 to 8 repeaters, 260 to
+334 um lie on M6 and 90 to 143 um on M7, where they drop to the repeaters in
+the spine and to the pins, and under 3 um on the layers below. ``make
 bus_plan`` fails a bit of a bus between two partitions that has more than a
 tenth of its wire below its run layer. The buses meet timing with the margins
 in the table of flat slack.
@@ -230,7 +230,7 @@ A bus between partitions leaves a register in one partition and enters a
 register in the other, so its cycle is shared by the sender, the top's wire and
 the receiver. The top's wire gets 250 ps, which covers the longest hop of
 about 450 um on M6 at about 0.5 ps a micron with the via stacks at both ends.
-As routed, the longest bit between the scheduler and slice 0 is 480 um with
+As routed, the longest bit between the scheduler and slice 0 is 437 um with
 its M7 drops, and the flat timing below shows what is left.
 The two partitions share the rest of the period equally, and each partition's
 constraints set the outside of a port to the period less its own share
@@ -324,30 +324,30 @@ extracted parasitics, the partitions' at each instance, and times the top's
 constraints in each mode. It lists the worst slack of the paths through each
 bus's partition pins. Setup is timed at the slow corner, and hold at the slow
 and fast corners. Hold does not depend on the period, so both modes give the
-same hold figures. The table below comes from release 1.3 (commit 9e148e7,
-run R017), with its rows in the order of the budget table. Every bus meets
-setup and hold in both modes with at least 26 ps to spare, and the buses
-between the scheduler and the slices meet setup with at least 163 ps. No path runs
+same hold figures. The table below comes from release 1.3 (commit 875a14a,
+run R018), with its rows in the order of the budget table. Every bus meets
+setup and hold in both modes with at least 34 ps to spare, and the buses
+between the scheduler and the slices meet setup with at least 132 ps. No path runs
 through ``slice_id``, because tie cells drive it.
 
 .. csv-table:: Worst flat slack by bus (ps)
    :header: "Bus", "func setup, slow", "func hold, slow", "func hold, fast", "shift setup, slow", "shift hold, slow", "shift hold, fast"
 
-   "top to ``mark_in_*``", 762.6, 140.0, 51.3, 9557.6, 140.0, 51.3
-   "``mark_in_credit`` to top", 809.5, 131.7, 56.7, 9604.5, 131.7, 56.7
-   "top to ``ack_in_*``", 693.5, 114.4, 44.0, 9488.5, 114.4, 44.0
-   "``ack_in_credit`` to top", 795.1, 121.4, 56.0, 9590.1, 121.4, 56.0
-   "``slice_grant_*`` to ``grant_in_*``", 224.2, 282.3, 129.9, 9019.2, 282.3, 129.9
-   "``slice_due_*`` to ``due_in_*``", 227.4, 308.2, 142.3, 9022.4, 308.2, 142.3
-   "``time_out`` to ``time_in``", 163.5, 335.4, 171.3, 8958.5, 335.4, 171.3
-   "``sched_out_*`` to ``sched_in_*``", 184.7, 383.8, 176.8, 8979.7, 383.8, 176.8
-   "``sched_in_credit`` to ``sched_out_credit``", 165.3, 413.9, 198.9, 8960.3, 413.9, 198.9
-   "``window_out_*`` to ``window_in_*``", 252.4, 363.2, 164.5, 9047.4, 363.2, 164.5
-   "``ring_out_*`` to ``ring_in_*``", 5707.3, 105.8, 45.0, 5707.3, 105.8, 45.0
-   "``core_rst_n``", 259.8, 153.2, 64.4, 9054.8, 153.2, 64.4
-   "``ring_rst_n``", 9035.7, 253.1, 112.8, 9035.7, 253.1, 112.8
-   "``grant_*``", 68.6, 142.3, 59.6, 3134.1, 142.3, 59.6
-   "``credit_return``", 138.6, 51.4, 26.4, 3204.1, 51.4, 26.4
+   "top to ``mark_in_*``", 750.9, 131.1, 35.2, 9545.9, 131.1, 35.2
+   "``mark_in_credit`` to top", 847.6, 109.6, 47.6, 9642.6, 109.6, 47.6
+   "top to ``ack_in_*``", 631.4, 126.9, 35.3, 9426.4, 126.9, 35.3
+   "``ack_in_credit`` to top", 829.1, 109.6, 49.3, 9624.1, 109.6, 49.3
+   "``slice_grant_*`` to ``grant_in_*``", 233.2, 297.9, 127.6, 9028.2, 297.9, 127.6
+   "``slice_due_*`` to ``due_in_*``", 234.0, 300.4, 129.8, 9029.0, 300.4, 129.8
+   "``time_out`` to ``time_in``", 132.0, 319.1, 155.7, 8927.0, 319.1, 155.7
+   "``sched_out_*`` to ``sched_in_*``", 167.7, 363.0, 175.3, 8962.7, 363.0, 175.3
+   "``sched_in_credit`` to ``sched_out_credit``", 162.1, 371.5, 171.3, 8957.1, 371.5, 171.3
+   "``window_out_*`` to ``window_in_*``", 269.1, 344.1, 162.1, 9064.1, 344.1, 162.1
+   "``ring_out_*`` to ``ring_in_*``", 5677.4, 137.6, 60.2, 5677.4, 137.6, 60.2
+   "``core_rst_n``", 193.2, 206.2, 86.6, 8988.2, 206.2, 86.6
+   "``ring_rst_n``", 9058.6, 243.6, 110.9, 9058.6, 243.6, 110.9
+   "``grant_*``", 87.5, 85.6, 34.1, 3152.9, 85.6, 34.1
+   "``credit_return``", 69.9, 97.2, 47.0, 3135.4, 97.2, 47.0
    "``slice_id``", none, none, none, none, none, none
 
 ``make flat_timing_routed`` prints the rows of this table after its verdict,

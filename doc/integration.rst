@@ -39,7 +39,7 @@ Clocks and resets
 
 Each clock drives a tree inside the block. The insertion delay from the clock
 port to the registers behind the block's ports, as extracted from the layouts
-of release 1.3 (commit 9e148e7, run R017, ``make clock_report``), is:
+of release 1.3 (commit 875a14a, run R018, ``make clock_report``), is:
 
 .. list-table::
    :header-rows: 1
@@ -48,11 +48,11 @@ of release 1.3 (commit 9e148e7, run R017, ``make clock_report``), is:
      - Slow corner (SS), mean (min to max)
      - Fast corner (FF), mean (min to max)
    * - ``core_clk``
-     - 481.6 ps (470.5 to 489.1)
-     - 258.3 ps (253.3 to 262.4)
+     - 527.4 ps (514.4 to 544.7)
+     - 282.2 ps (274.7 to 288.8)
    * - ``ring_clk``
-     - 420.9 ps (418.9 to 422.7)
-     - 228.0 ps (226.9 to 228.7)
+     - 526.9 ps (518.0 to 532.7)
+     - 301.6 ps (295.7 to 306.4)
 
 The port budgets below count from these arrivals, and the Liberty views carry
 them in their arcs.
@@ -219,7 +219,7 @@ Every chain inverts, since the kit's scan flop has only an inverted output,
 so a bit comes out inverted after as many shifts as its chain has flops. The
 lengths are those of release 1.3, where a shift simulation of the routed
 netlist passed each chain through end to end (``make signoff_scripts``, run
-R017). The spare flops are in no chain.
+R018). The spare flops are in no chain.
 
 Shift at 100 MHz (10 ns) on both clocks with ``scan_en`` and ``test_mode`` high.
 ``test_mode`` bypasses the reset synchronizers, and with ``scan_en`` it holds
@@ -243,7 +243,7 @@ cells, with 2 mW counted for each of its twenty SRAMs. The limit is split into
 and M9 pins to the partitions' straps and the top's own cells, and the drops
 of the levels add. The chip's own drop to the block's pins comes on top.
 
-.. list-table:: Static drop of release 1.3 (run R017), each SRAM at 2 mW (estimate)
+.. list-table:: Static drop of release 1.3 (run R018), each SRAM at 2 mW (estimate)
    :header-rows: 1
 
    * - Level
@@ -259,12 +259,12 @@ of the levels add. The chip's own drop to the block's pins comes on top.
      - 0.20%
      - 1%
    * - ``grebe_ccu``, from its M8 and M9 pins to the partitions' straps and its own cells
-     - 0.64%
-     - 0.78%
+     - 0.81%
+     - 0.73%
      - 2%
    * - Worst total, the top's worst and the worse partition's added
-     - 0.91%
-     - 0.98%
+     - 1.09%
+     - 0.93%
      - 3%
 
 Layers
@@ -280,7 +280,7 @@ Layers
    * - M2 to M5
      - signals and clocks inside the partitions; the partitions' M2 supply rails and M5 straps (every 5.4 um)
    * - M2 to M7
-     - the top's signals and clocks; the buses between the scheduler and the slices run on M6 over the partitions and drop on M7 to their pins and to their repeaters in the spine, and use the lower layers only in the via stacks
+     - the top's signals, and its clock trees on M4 and M5 only; the buses between the scheduler and the slices run on M6 over the partitions and drop on M7 to their pins and to their repeaters in the spine, and use the lower layers only in the via stacks
    * - M5, M6
      - the top's own supply straps in its spine and west column (M5 every 21.6 um, M6 every 10.8 um)
    * - M6

@@ -422,8 +422,12 @@ Layers and power grid
 Partitions route signals on M1 to M5. The top routes signals up to M7, with
 long runs east and west on M6 over the partitions and drops on M7. M8 and M9
 carry only power. As built, no level lays a signal wire on M1 (the detailed
-router's M1 doglegs broke the sign-off deck, run R014), and the long runs go
-partly on M4 in the spine (grebe-ccu bus plan, "As routed").
+router's M1 doglegs broke the sign-off deck, run R014). From release 1.3 on,
+the buses between the scheduler and the slices keep to M6 and M7 outside the
+via stacks at their pins and repeaters (grebe-ccu bus plan, "As routed"), and
+the top's clock trees keep to M4 and M5, the layers of the partitions' pins,
+so that their double-spaced wires leave M6 to the buses in the gcell row over
+the partitions' south edges (run R018).
 
 Every level has M1 and M2 followpins. Each partition has vertical M5 straps
 and horizontal M6 straps, and offers its supply pins on M6. The M6 straps must
@@ -446,7 +450,8 @@ Clocking
 --------
 
 ``core_clk`` enters at the middle of the south edge and runs along the spine
-as a trunk, east and west, to each partition's clock pin on its south edge.
+as a trunk, east and west, to each partition's clock pin on its south edge,
+routed on M4 and M5.
 Each partition builds its own tree to one insertion-delay target, and the top's
 tree balances its own registers and the trunk to the same target, so the port
 registers on both ends of every bus see nearly the same clock arrival. The

@@ -395,6 +395,36 @@ and wires are estimated from placement. Area is standard-cell area.
      - 5 tracks (draws 2 to 4: 0, 2, 2)
      - 0
      - 2,069 of its own
+   * - R018
+     - 875a14a
+     - ccu_slice
+     - release 1.3 rebuilt (settings of the top only changed), recorded whole sign-off, SIGNOFF PASS
+     - +52.8
+     - 0
+     - +16.4 (FF)
+     - 0
+     - 0
+     - 2,878
+   * - R018
+     - 875a14a
+     - ccu_sched
+     - release 1.3 rebuilt, recorded whole sign-off, SIGNOFF PASS
+     - +41.4
+     - 0
+     - +16.7 (FF)
+     - 0
+     - 0
+     - 4,762
+   * - R018
+     - 875a14a
+     - grebe_ccu
+     - release 1.3 (clock on M4 and M5, hold margin 10 ps), recorded whole sign-off, SIGNOFF PASS
+     - +74.7
+     - 0
+     - +9.8 (FF)
+     - 0 (draws 2 to 4: 0, 0, 0)
+     - 0
+     - 2,057 of its own
 
 Records
 -------
@@ -416,3 +446,4 @@ Records
 * R015_release_1_2.rst: release 1.2, ``SLOT_CYCLES`` 2 to 8 as a functional ECO on release 1.1's routed scheduler, signed off from a clean checkout.
 * R016_pacing.rst: the pacing check held to the cycle under contention, and the fault of a calendar one slot early.
 * R017_release_1_3.rst: release 1.3, a new base layout of every level with spare cells, the top's buses on M6 and M7 and the bench findings of release 1.2's review, signed off from a clean checkout.
+* R018_release_1_3_overflow.rst: release 1.3 rebuilt with the top's clock on M4 and M5 and a hold margin of 10 ps, its last global route without overflow at four placement draws, signed off from a clean checkout.

@@ -91,19 +91,19 @@ grebe_ccu,bench_mark_latency_cycles,15
 grebe_ccu,bench_mark_permille,1000
 grebe_ccu,bench_measure_end_ns,6171
 grebe_ccu,bench_measure_start_ns,3761
-grebe_ccu,cell_area_um2,2068.54
+grebe_ccu,cell_area_um2,2057.43
 grebe_ccu,core_area_um2,56416.2
 grebe_ccu,die_area_um2,57606.7
 grebe_ccu,excepted_endpoints,212
 grebe_ccu,exceptions,12
-grebe_ccu,hold_slack_ns,0.017892
+grebe_ccu,hold_slack_ns,0.009782
 grebe_ccu,max_delays_ns,11.205
 grebe_ccu,period_ns,1.205
-grebe_ccu,power_mw,66.1982
-grebe_ccu,setup_slack_ns,0.121752
+grebe_ccu,power_mw,66.2588
+grebe_ccu,setup_slack_ns,0.074671
 grebe_ccu,synth_cells,5960
 grebe_ccu,timed_endpoints,14102
-grebe_ccu,wire_length_um,156913
+grebe_ccu,wire_length_um,156993
 grebe_ccu_eco,bench_ack_permille,1000
 grebe_ccu_eco,bench_cycles,12942
 grebe_ccu_eco,bench_grant_latency_cycles,5
