@@ -277,6 +277,13 @@ dates::
   release_files: PASS: 0 files differ     (release 1.2, the slice)
   release_files: PASS: 0 files differ     (release 1.2, the scheduler and the top)
 
+It ran again in a clean clone of commit 0e720bf, which adds this record's
+first text and the README, in 11 minutes, with the same three lines. The
+commits after 0e720bf change only this record and the README.
+
+``.ci/run`` passed on a clean clone of 0e720bf with an empty ``HOME``: 17
+passed, 0 failed, in 839 s.
+
 The sign-off command's frozen table
 -----------------------------------
 
