@@ -234,7 +234,9 @@ An access returns an error response when:
 * a reset of either domain cuts off the access before it completes, or
 * the register rejects the value, as listed below.
 
-A write takes effect in the core cycle after it reaches the core side.
+A write takes effect in the core cycle after it reaches the core side. A
+write to a ``RW1C`` register clears each bit whose data bit is 1 and leaves the
+other bits as they are.
 Operations already in a pipeline may use the old or the new value, and the
 order is free. A read returns the value in the core cycle in which it reaches
 the core side.
@@ -286,7 +288,8 @@ Slice registers (nodes 1 to 4)
      - ``STATUS``
      - RW1C
      - 0
-     - bit 0: an acknowledgment exceeded the bytes in flight and was clamped
+     - bit 0: an acknowledgment exceeded the bytes in flight and was clamped;
+       bit 1: a record was dropped because its destination is not enabled
    * - 0x002
      - ``AI_STEP``
      - RW
@@ -558,7 +561,11 @@ messages. Either outcome is allowed.
   the pipeline. It takes the notice's new departure when that writes back.
 * Records are taken in arrival order within a slice.
 * A record for a destination that is not enabled is dropped, and its word is
-  left as it is.
+  left as it is. The slice's ``STATUS`` bit 1 is set in the cycle in which the
+  rate pipeline takes and drops the record, and reads 1 from the next cycle.
+  A record of an enabled destination never sets it. When a drop and a write
+  that clears bit 1 fall in the same cycle, the drop wins and the bit stays
+  set, so no drop goes unseen.
 * An enable or disable takes effect in the cycle in which the rate pipeline
   takes its command, which is no later than the cycle in which the pending bit
   of ``DEST_CTRL`` falls. A record taken before that cycle sees the old enabled

@@ -22,6 +22,7 @@ module ccu_rate
   input  logic                    record_valid,
   input  logic [RTT_W+LOCAL_W:0]  record_data,
   output logic                    record_pop,
+  output logic                    record_drop,
   input  logic                    command_valid,
   input  logic                    command_enable,
   input  logic                    probe_valid,
@@ -303,6 +304,7 @@ module ccu_rate
   assign enter_local   = (command_enter || probe_go) ? control_local : (enter_record ? head_local : pick);
 
   assign record_pop    = take_record;
+  assign record_drop   = take_record && !head_enabled;
   assign command_taken = command_go;
   assign probe_taken   = probe_go;
 

@@ -66,6 +66,7 @@ module ccu_slice
   logic                    record_valid;
   logic [RECORD_W-1:0]     record_data;
   logic                    record_pop;
+  logic                    record_drop;
   logic                    ack_head_valid;
   logic [SLICE_ACK_W-1:0]  ack_head;
   logic                    ack_pop;
@@ -245,6 +246,7 @@ module ccu_slice
     .record_valid    (record_valid),
     .record_data     (record_data),
     .record_pop      (record_pop),
+    .record_drop     (record_drop),
     .command_valid   (command_rate_valid),
     .command_enable  (command_enable),
     .probe_valid     (probe_rate_valid),
@@ -324,6 +326,7 @@ module ccu_slice
     .probe_done           (rate_probe_done || window_probe_done),
     .probe_word           (rate_probe_done ? rate_probe_word : 64'(window_probe_word)),
     .clamp_event          (clamp_event),
+    .drop_event           (record_drop),
     .stamp_event          (stamp_event),
     .stamp_local          (stamp_local),
     .stamp_time           (cycle_next)

@@ -33,6 +33,7 @@ module ccu_slice_regs
   input  logic                  probe_done,
   input  logic [63:0]           probe_word,
   input  logic                  clamp_event,
+  input  logic                  drop_event,
   input  logic                  stamp_event,
   input  logic [LOCAL_W-1:0]    stamp_local,
   input  logic [CYCLE_W-1:0]    stamp_time
@@ -54,6 +55,7 @@ module ccu_slice_regs
   logic                  command_bad;
   logic                  command_pending;
   logic                  status_clamped;
+  logic                  status_dropped;
   logic                  command_rate_pending;
   logic                  command_window_pending;
   logic [LOCAL_W-1:0]    command_local;
@@ -106,7 +108,7 @@ module ccu_slice_regs
     reg_rdata = '0;
     case (reg_addr)
       SLICE_ID:           reg_rdata = ID_SLICE + REG_DATA_W'(slice_id);
-      SLICE_STATUS:       reg_rdata = REG_DATA_W'(status_clamped);
+      SLICE_STATUS:       reg_rdata = REG_DATA_W'({status_dropped, status_clamped});
       SLICE_AI_STEP:      reg_rdata = REG_DATA_W'(ai_step);
       SLICE_PERIOD_SHIFT: reg_rdata = REG_DATA_W'(period_shift);
       SLICE_DELAY_TARGET: reg_rdata = REG_DATA_W'(delay_target);
@@ -170,6 +172,19 @@ module ccu_slice_regs
       status_clamped <= 1'b1;
     end else if (accept && (reg_addr == SLICE_STATUS) && reg_wdata[0]) begin
       status_clamped <= 1'b0;
+    end
+  end
+
+  // Drop status, write 1 to clear
+  // Set when the rate pipeline drops a record because its destination is not
+  // enabled. A drop in the cycle of a clearing write wins, so no drop is lost.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      status_dropped <= 1'b0;
+    end else if (drop_event) begin
+      status_dropped <= 1'b1;
+    end else if (accept && (reg_addr == SLICE_STATUS) && reg_wdata[1]) begin
+      status_dropped <= 1'b0;
     end
   end
 
