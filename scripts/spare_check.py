@@ -1,10 +1,13 @@
 """Spare cells of a layout against the spare plan
 
 Spares are the cells named spare_NNN_*, where NNN numbers the cluster. Each
-cluster must hold the plan's mix and one tie cell. Every input of a gate or
-flop is tied through its own cluster's tie cell, and nothing else hangs on
-that tie, except the flops' clock pins, which hang on the clock's tree,
-reached from its port through buffers alone. Every output is open. No point of the level's free
+cluster must hold the plan's mix and one tie cell. A spare whose output
+drives a load has been used by a change: each of its inputs must be on a
+net, and at least one of them off its cluster's tie. Every input of an
+unused gate or flop is tied through its own cluster's tie cell, and nothing
+else hangs on that tie, except the flops' clock pins, which hang on the
+clock's tree, reached from its port through buffers alone. Every output of
+an unused spare is open. No point of the level's free
 standard-cell area (its rows outside each macro or partition and its halo)
 may lie farther than the plan's reach, in Manhattan distance, from a
 cluster's centre (the mean of its cells' centres).
@@ -119,6 +122,7 @@ def main():
         return None
 
     untied, shared, open_fail, clock_fail, ties = [], [], [], [], 0
+    used, used_fail = collections.Counter(), []
     for key, names in sorted(clusters.items()):
         tie_cells = [n for n in names if components[n]["master"] == plan["tie"]]
         tie_nets = set()
@@ -135,6 +139,23 @@ def main():
             master = components[name]["master"]
             if master == plan["tie"]:
                 continue
+            pins = {pin: info for pin, info in macros[master]["pins"].items() if info["use"] not in ("POWER", "GROUND")}
+            loaded = [n for pin, info in pins.items() if info["direction"] == "OUTPUT"
+                      for n in nets_of.get((name, pin), []) if len(design["nets"][n]) > 1]
+            if loaded:
+                used[master] += 1
+                inputs = {pin: nets_of.get((name, pin), []) for pin, info in pins.items()
+                          if info["direction"] != "OUTPUT"}
+                floating = [pin for pin, nets in inputs.items() if not nets]
+                if floating:
+                    used_fail.append(f"{name}/{floating[0]} is open")
+                elif all(set(nets) & tie_nets for pin, nets in inputs.items()
+                         if pin != plan.get("clock_pin", "CLK")):
+                    used_fail.append(f"{name} drives {loaded[0]} with every input tied")
+                clock = inputs.get(plan.get("clock_pin", "CLK"))
+                if master.startswith(plan.get("flop_prefix", "SDF")) and (not clock or clock_source(clock[0]) != plan["clock"]):
+                    clock_fail.append(f"{name}/{plan.get('clock_pin', 'CLK')}")
+                continue
             for pin, info in macros[master]["pins"].items():
                 if info["use"] in ("POWER", "GROUND"):
                     continue
@@ -148,10 +169,15 @@ def main():
                         clock_fail.append(f"{name}/{pin}")
                 elif not nets or not set(nets) & tie_nets:
                     untied.append(f"{name}/{pin}")
-    result(not untied, f"every spare input tied through its cluster's tie cell ({ties} tie nets)"
+    spare_count = sum(len(names) - 1 for names in clusters.values())
+    print(f"spare_check: {args.level}: {sum(used.values())} spares used, {spare_count - sum(used.values())} left"
+          + "".join(f"; {count} {master}" for master, count in sorted(used.items())))
+    result(not used_fail, f"every used spare ({sum(used.values())}) takes its inputs from the design"
+                          + (f"; {used_fail[0]}" if used_fail else ""))
+    result(not untied, f"every unused spare input tied through its cluster's tie cell ({ties} tie nets)"
                        + (f"; {untied[0]} and {len(untied) - 1} more are not" if untied else ""))
     result(not shared, "every tie net reaches its own cluster alone" + (f"; {shared[0]}" if shared else ""))
-    result(not open_fail, "every spare output open" + (f"; {open_fail[0]} and {len(open_fail) - 1} more" if open_fail else ""))
+    result(not open_fail, "every unused spare output open" + (f"; {open_fail[0]} and {len(open_fail) - 1} more" if open_fail else ""))
     result(not clock_fail, f"every spare flop's clock pin on the {plan['clock']} tree, through buffers alone"
                            + (f"; {clock_fail[0]} and {len(clock_fail) - 1} more are not" if clock_fail else ""))
 

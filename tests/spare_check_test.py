@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare check on a small layout with two clusters, as planned and with one fault each"""
+"""Spare check on a small layout with two clusters, as planned, with one spare used, and with one fault each"""
 
 import os
 import pathlib
@@ -57,6 +57,11 @@ def layout(fault=None):
         nets["d"].append(("spare_000_invx2_0", "A"))
     if fault == "output":
         nets["q"].append(("spare_001_invx2_0", "Y"))
+    if fault in ("used", "open_input"):
+        nets["spare_000_low"].remove(("spare_000_invx2_0", "A"))
+        nets["spare_out"] = [("spare_000_invx2_0", "Y"), ("PIN", "r")]
+        if fault == "used":
+            nets["d"].append(("spare_000_invx2_0", "A"))
     if fault == "shared":
         nets["spare_001_low"].append(("u_reg", "SE"))
     width = 60000 if fault == "far" else 20000
@@ -67,10 +72,11 @@ def layout(fault=None):
             f"COMPONENTS {len(components)} ;"]
     for name, master, x, y in components:
         text.append(f"    - {name} {master} + PLACED ( {x} {y} ) N ;")
-    text += ["END COMPONENTS", "PINS 3 ;",
+    text += ["END COMPONENTS", "PINS 4 ;",
              "    - clk + NET clk + DIRECTION INPUT + USE SIGNAL ;",
              "    - d + NET d + DIRECTION INPUT + USE SIGNAL ;",
-             "    - q + NET q + DIRECTION OUTPUT + USE SIGNAL ;", "END PINS", f"NETS {len(nets)} ;"]
+             "    - q + NET q + DIRECTION OUTPUT + USE SIGNAL ;",
+             "    - r + NET spare_out + DIRECTION OUTPUT + USE SIGNAL ;", "END PINS", f"NETS {len(nets)} ;"]
     for net, connections in nets.items():
         text.append(f"    - {net} " + " ".join(f"( {c} {p} )" for c, p in connections) + " ;")
     text += ["END NETS", "END DESIGN", ""]
@@ -81,9 +87,11 @@ def layout(fault=None):
 CASES = [
     (None, 0, "spare_check: tiny: PASS"),
     ("missing", 1, "spare_check: tiny: FAIL: 1 of 2 clusters hold the plan's mix"),
-    ("untied", 1, "spare_check: tiny: FAIL: every spare input tied through its cluster's tie cell"),
+    ("untied", 1, "spare_check: tiny: FAIL: every unused spare input tied through its cluster's tie cell"),
+    ("used", 0, "spare_check: tiny: 1 spares used, 3 left; 1 INVx2_ASAP7_75t_R"),
+    ("open_input", 1, "spare_check: tiny: FAIL: every used spare (1) takes its inputs from the design; spare_000_invx2_0/A is open"),
     ("shared", 1, "spare_check: tiny: FAIL: every tie net reaches its own cluster alone"),
-    ("output", 1, "spare_check: tiny: FAIL: every spare output open"),
+    ("output", 1, "spare_check: tiny: FAIL: every used spare (1) takes its inputs from the design; spare_001_invx2_0 drives q with every input tied"),
     ("clock", 1, "spare_check: tiny: FAIL: every spare flop's clock pin"),
     ("far", 1, "spare_check: tiny: FAIL: farthest of"),
 ]
