@@ -94,6 +94,11 @@ FINISH_STAGES := 6_1_finish
 STAGES := $(FLOORPLAN_STAGES) $(PLACE_STAGES) $(CTS_STAGES) $(ROUTE_STAGES) $(ECO_STAGES) $(FINISH_STAGES)
 script_of = flow/$(shell echo $(1) | sed 's/^[0-9]_[0-9]_//').tcl
 STAGE_PAIRS := $(filter-out :%,$(join $(STAGES),$(addprefix :,none $(STAGES))))
+# A level changed on its spare cells takes its ECO stage from flow/release_1_4.mk
+SPARE_ECO_LEVELS := ccu_slice
+ifneq ($(filter $(LEVEL),$(SPARE_ECO_LEVELS)),)
+STAGE_PAIRS := $(filter-out 5_5_eco:%,$(STAGE_PAIRS))
+endif
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_5_scan_swap.odb
@@ -260,6 +265,7 @@ include flow/checks.mk
 include flow/signoff_scripts.mk
 include flow/formal.mk
 include flow/releases.mk
+include flow/release_1_4.mk
 
 # Every level to GDS with its hand-off views, then the project's own checks,
 # flat timing, the clock report and the sign-off of each level, partitions
@@ -267,28 +273,23 @@ include flow/releases.mk
 # and last the top's other placement draws
 # The release runs each level again under the release bars, which also
 # compare the figures with that record, so they follow a recorded sign-off.
-# make signoff and make release judge release 1.3, the tree as it stands.
-# Releases 1.1 and 1.2 build from their own commit (flow/releases.mk).
+# make signoff and make release judge release 1.4: release 1.3's scheduler
+# and top, and its slice changed on its spare cells (flow/release_1_4.mk).
+# The top's other placement draws run in release 1.3's own tree, whose top
+# layout release 1.4 keeps. Releases 1.1 and 1.2 build from their own commit
+# (flow/releases.mk), release 1.3 from its own (flow/release_1_4.mk).
 .PHONY: signoff release handoff
-handoff:
-	$(MAKE) --no-print-directory gds views image files LEVEL=ccu_slice
-	$(MAKE) --no-print-directory gds views image files LEVEL=ccu_sched
-	$(MAKE) --no-print-directory gds views image files LEVEL=grebe_ccu
+handoff: release_1_4_levels
 
 RELEASE_LEVELS := ccu_slice ccu_sched grebe_ccu
 
-# Release 1.3's hand-off files as rebuilt, against the lists of its clean run
-.PHONY: release_1_3_files
-release_1_3_files:
-	python3 scripts/release_files.py compare --lists runs/release_1_3 $(RELEASE_LEVELS)
-
 signoff: handoff signoff_inputs
-	$(MAKE) --no-print-directory signoff_scripts
-	$(MAKE) --no-print-directory flat_timing_routed clock_report
+	$(MAKE) --no-print-directory signoff_scripts spare_eco_report $(RELEASE_1_4_KEEP)
+	$(MAKE) --no-print-directory flat_timing_routed clock_report $(RELEASE_1_4_KEEP)
 	status=0; for config in $(RELEASE_LEVELS); do \
 	  signoff run signoff/$$config.toml -j 8 --record || status=1; \
 	done; \
-	$(MAKE) --no-print-directory route_draws || status=1; \
+	$(MAKE) -C $(RELEASE_1_3_SRC) --no-print-directory route_draws || status=1; \
 	exit $$status
 
 release:
