@@ -98,8 +98,12 @@ $(BUILD)/5_5_eco.odb: $(BUILD)/5_5_eco.stamp
 $(SPARE_ECO_BASE)/6_1_finish.odb $(SPARE_ECO_BASE)/final/$(LEVEL).v $(SPARE_ECO_BASE)/final/$(LEVEL).def &: | $(RELEASE_1_3_SRC)/commit.txt
 	$(MAKE) -C $(RELEASE_1_3_SRC) --no-print-directory final LEVEL=$(LEVEL)
 
-# Wiring of the changed level against release 1.3, by net and layer
+# Wiring of the changed level against release 1.3, by net and layer, and a
+# picture of the spares used and the wires laid anew
+PYTHON_EXE ?= /opt/eda/bin/python3
 .PHONY: spare_eco_report
 spare_eco_report:
 	python3 scripts/eco_compare.py --before $(RELEASE_1_3_BUILD)/ccu_slice/final/ccu_slice.def \
 	  --after build/ccu_slice/final/ccu_slice.def --lef $(CELL_LEFS) --report build/ccu_slice/reports/eco_wiring.txt
+	$(PYTHON_EXE) scripts/eco_picture.py --before $(RELEASE_1_3_BUILD)/ccu_slice/final/ccu_slice.def \
+	  --after build/ccu_slice/final/ccu_slice.def --lef $(CELL_LEFS) --out build/ccu_slice/final/ccu_slice_change.png
