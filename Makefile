@@ -100,6 +100,14 @@ ifneq ($(filter $(LEVEL),$(SPARE_ECO_LEVELS)),)
 STAGE_PAIRS := $(filter-out 5_5_eco:%,$(STAGE_PAIRS))
 endif
 
+# Levels whose routed database is taken as it is from an earlier release
+# They have no layout stages, so that no make call can lay them out again
+# when a partition's views change; their views and stream still follow.
+HELD_LEVELS ?=
+ifneq ($(filter $(LEVEL),$(HELD_LEVELS)),)
+STAGE_PAIRS :=
+endif
+
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_5_scan_swap.odb
 global_place: $(BUILD)/3_3_global_place.odb

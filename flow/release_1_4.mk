@@ -15,8 +15,8 @@ RELEASE_1_3_BUILD ?= $(RELEASE_1_3_SRC)/build
 SPARE_ECO_ROUNDS := 3
 SPARE_ECO_BASE := $(RELEASE_1_3_BUILD)/$(LEVEL)
 
-# Hold every level's routed database as it is once release 1.4's levels are in
-RELEASE_1_4_KEEP := -o build/ccu_slice/5_5_eco.odb -o build/ccu_sched/6_1_finish.odb -o build/grebe_ccu/6_1_finish.odb
+# Release 1.3's scheduler and top keep their routed databases
+RELEASE_1_4_KEEP := HELD_LEVELS="ccu_sched grebe_ccu"
 
 .PHONY: release_1_3_src release_1_3_handoff release_1_3_files release_1_4_levels spare_eco spare_eco_plan
 
@@ -56,6 +56,8 @@ release_1_4_levels: release_1_3_handoff
 # The change of the level on its spare cells
 spare_eco: $(BUILD)/5_5_eco.odb
 
+ifneq ($(filter $(LEVEL),$(SPARE_ECO_LEVELS)),)
+
 # Plan of the change
 # The release's routed netlist is compared with the new synthesis register by
 # register. The plan maps the differing points onto spare cells, and a copy
@@ -93,6 +95,7 @@ $(BUILD)/5_5_eco.odb: $(BUILD)/5_5_eco.stamp
 	@$(LAYOUT_ENV) CORNERS="slow fast" STAGE=eco ECO_PLAN=$(BUILD)/eco_plan.tcl /usr/bin/time -f "5_5_eco: %e s" \
 	  $(PNR_CMD) flow/eco_spares.tcl > $(LOGS)/5_5_eco.log 2>&1 || (tail -30 $(LOGS)/5_5_eco.log; exit 1)
 	@tail -1 $(LOGS)/5_5_eco.log
+endif
 
 # Release 1.3's level to its final database, in release 1.3's own tree
 $(SPARE_ECO_BASE)/6_1_finish.odb $(SPARE_ECO_BASE)/final/$(LEVEL).v $(SPARE_ECO_BASE)/final/$(LEVEL).def &: | $(RELEASE_1_3_SRC)/commit.txt
