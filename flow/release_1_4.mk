@@ -18,7 +18,7 @@ SPARE_ECO_BASE := $(RELEASE_1_3_BUILD)/$(LEVEL)
 # Release 1.3's scheduler and top keep their routed databases
 RELEASE_1_4_KEEP := HELD_LEVELS="ccu_sched grebe_ccu"
 
-.PHONY: release_1_3_src release_1_3_handoff release_1_3_files release_1_4_levels spare_eco spare_eco_plan
+.PHONY: release_1_3_src release_1_3_handoff release_1_3_files release_1_4_levels release_1_4_files spare_eco
 
 release_1_3_src: $(RELEASE_1_3_SRC)/commit.txt
 $(RELEASE_1_3_SRC)/commit.txt:
@@ -52,6 +52,10 @@ release_1_4_levels: release_1_3_handoff
 	$(MAKE) --no-print-directory gds views image files LEVEL=grebe_ccu $(RELEASE_1_4_KEEP)
 	cmp $(RELEASE_1_3_BUILD)/grebe_ccu/final/grebe_ccu.def build/grebe_ccu/final/grebe_ccu.def \
 	  && echo "release 1.4: the top's layout is release 1.3's, byte for byte"
+
+# Release 1.4's hand-off files as rebuilt, against the lists of its clean run
+release_1_4_files:
+	python3 scripts/release_files.py compare --lists runs/release_1_4 $(RELEASE_LEVELS)
 
 # The change of the level on its spare cells
 spare_eco: $(BUILD)/5_5_eco.odb
