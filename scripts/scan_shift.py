@@ -268,7 +268,9 @@ def main():
             for index in range(args.chains):
                 chained.update(design.chain(name, index)[3])
             left = sorted(flops - chained)
-            print(f"scan_shift: {name}: {len(flops)} scan flops, {len(left)} outside every chain, {len(spares)} spare flops left out")
+            spliced = spares & chained
+            print(f"scan_shift: {name}: {len(flops)} scan flops, {len(left)} outside every chain, "
+                  f"{len(spares - spliced)} spare flops left out, {len(spliced)} used spare flops in a chain")
             if left:
                 raise TraceError(f"{name}: {left[0]} and {len(left) - 1} more flops are in no chain")
     except (TraceError, KeyError) as error:
