@@ -1,6 +1,7 @@
-# Checks across the levels: flat timing and equivalence
+# Checks across the levels: flat timing, crosstalk and equivalence
 
 include tools/flat_timing.mk
+include tools/crosstalk.mk
 include tools/equiv.mk
 
 .PHONY: flat_timing flat_export equiv
@@ -73,6 +74,49 @@ $(FLAT)/routed_%.rpt: $(FLAT_ROUTED_INPUTS) $(FAST_MACRO_LIBS) scripts/flat_timi
 	  /usr/bin/time -f "flat timing: %e s" $(FLAT_TIMING_CMD) scripts/flat_timing.tcl > $(FLAT)/logs/routed_$*.log 2>&1 \
 	  || (tail -30 $(FLAT)/logs/routed_$*.log; exit 1)
 	@tail -1 $(FLAT)/logs/routed_$*.log
+
+# Crosstalk on the buses between the scheduler and the slices
+# The routed top is timed alone, from its final netlist with the partitions'
+# views and from its final database, which holds the layout too, and flat
+# with the partitions' netlists. Each runs in both modes and one corner a
+# session, with three settings of the router's timing: the tables alone, its
+# sign-off timing with the coupling terms off, and its sign-off timing at the
+# coupling factor of sign-off. Setup is judged at the slow corner and hold at
+# both, and every bus must meet them with coupling.
+XTALK := build/crosstalk
+XTALK_BUILD ?= build
+XTALK_SCOPES := top layout flat
+XTALK_MODES := func shift
+XTALK_CORNERS := slow fast
+XTALK_SETTINGS := plain without with
+XTALK_RUNS := $(foreach scope,$(XTALK_SCOPES),$(foreach mode,$(XTALK_MODES),$(foreach corner,$(XTALK_CORNERS),$(foreach setting,$(XTALK_SETTINGS),$(scope)_$(mode)_$(corner)_$(setting)))))
+XTALK_REPORTS := $(foreach run,$(XTALK_RUNS),$(XTALK)/$(run).rpt)
+XTALK_TABLE := $(XTALK)/crosstalk.rpt
+XTALK_INPUTS := $(foreach level,$(FLAT_LEVELS),$(XTALK_BUILD)/$(level)/final/$(level).v \
+  $(foreach corner,slow fast,$(XTALK_BUILD)/$(level)/final/$(level)_$(corner).spef)) \
+  $(XTALK_BUILD)/$(FLAT_TOP)/6_1_finish.odb \
+  $(foreach part,$(PARTITIONS),$(foreach corner,slow fast,$(XTALK_BUILD)/$(part)/final/$(part)_$(corner).lib))
+xtalk_libs = $(call flat_lib_of,$(2)) $(if $(filter-out flat,$(1)),$(foreach part,$(PARTITIONS),$(XTALK_BUILD)/$(part)/final/$(part)_$(2).lib))
+
+.PHONY: crosstalk
+.NOTPARALLEL: crosstalk $(XTALK_TABLE)
+crosstalk: $(XTALK_TABLE)
+	python3 scripts/crosstalk_judge.py $(XTALK_TABLE)
+
+$(XTALK_TABLE): $(XTALK_REPORTS) scripts/crosstalk_table.py
+	python3 scripts/crosstalk_table.py --out $@ $(XTALK_REPORTS)
+
+$(XTALK)/%.rpt: $(XTALK_INPUTS) $(FAST_MACRO_LIBS) scripts/crosstalk.tcl flow/settings/$(FLAT_TOP).tcl $(FLAT_SDC) $(XTALK_HOOK)
+	@mkdir -p $(XTALK)/logs
+	@echo "crosstalk: $(subst _, ,$*)"
+	@rm -f $@
+	@set -- $(subst _, ,$*); XTALK_SCOPE=$$1 SIGNOFF_MODE=$$2 XTALK_CORNER=$$3 XTALK_SETTING=$$4 \
+	  XTALK_LIBS="$(call xtalk_libs,$(word 1,$(subst _, ,$*)),$(word 3,$(subst _, ,$*)))" \
+	  XTALK_BUILD=$(XTALK_BUILD) XTALK_TOP=$(FLAT_TOP) XTALK_PARTITIONS="$(PARTITIONS)" XTALK_SDC=$(FLAT_SDC) \
+	  XTALK_REPORT=$@ THREADS=$(THREADS) STAGE_HOOK=$(CURDIR)/$(XTALK_HOOK) \
+	  /usr/bin/time -f "crosstalk: %e s" $(XTALK_CMD) scripts/crosstalk.tcl > $(XTALK)/logs/$*.log 2>&1 \
+	  || (tail -30 $(XTALK)/logs/$*.log; exit 1)
+	@tail -1 $(XTALK)/logs/$*.log
 
 # Clock arrivals at the registers on port paths of each level
 # One session a corner, on the final layout with its extracted wires
