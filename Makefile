@@ -274,6 +274,7 @@ include flow/signoff_scripts.mk
 include flow/formal.mk
 include flow/releases.mk
 include flow/release_1_4.mk
+include flow/bus_spacing.mk
 
 # Every level to GDS with its hand-off views, then the project's own checks,
 # flat timing, the clock report and the sign-off of each level, partitions
