@@ -17,6 +17,15 @@ package ccu_ref_pkg;
 
   typedef enum int {TOKEN_NONE, TOKEN_PRESENT, TOKEN_MAYBE} token_state_t;
 
+  // A record that the rate pipeline takes and drops somewhere from cycle
+  // first to cycle last. A drop that is not sure may also have been applied.
+  typedef struct {
+    int     dest;
+    longint first;
+    longint last;
+    bit     sure;
+  } drop_event_t;
+
   // Integer helpers
 
   function automatic longint floor_div(longint a, longint b);
@@ -189,6 +198,12 @@ package ccu_ref_pkg;
     longint overrun_grants;
     bit     slice_clamped[SLICES];
 
+    // slice STATUS bit 1: the values it may hold once the settled drops are
+    // counted, and the drops whose cycle may still be ahead of an access
+    bit          drop_may_be_clear[SLICES];
+    bit          drop_may_be_set[SLICES];
+    drop_event_t drops[SLICES][$];
+
     function new();
       dests_per_slice    = DESTS_PER_SLICE;
       record_latency_min = 2;
@@ -221,6 +236,9 @@ package ccu_ref_pkg;
         period_shift[s]  = PERIOD_SHIFT_RESET;
         delay_target[s]  = DELAY_TARGET_RESET;
         slice_clamped[s] = 0;
+        drop_may_be_clear[s] = 1;
+        drop_may_be_set[s]   = 0;
+        drops[s].delete();
       end
       for (int d = 0; d < DESTS; d++) begin
         ever_enabled[d]       = 0;
@@ -611,6 +629,82 @@ package ccu_ref_pkg;
       end else begin
         overflow = 1;
       end
+    endfunction
+
+    // Slice STATUS
+
+    // Every record that reaches its slice, registered at the given cycle. A
+    // record of an enabled destination never sets bit 1. One that meets an
+    // enable or a disable in progress may be dropped or applied.
+    function void record_seen(int dest, longint cycle, bit enable_pending);
+      bit sure;
+      if (enabled[dest]) return;
+      sure = !enable_pending && cycle >= disable_until[dest];
+      drops[dest >> 8].push_back('{dest: dest, first: cycle + record_latency_min, last: cycle + record_latency_max,
+                                   sure: sure});
+    endfunction
+
+    // The bench learned whether the records of a destination that met its
+    // enable were dropped, all of them taken before the given cycle
+    function void drops_known(int dest, bit dropped, longint cycle);
+      int slice;
+      bit found;
+      slice = dest >> 8;
+      found = 0;
+      for (int i = drops[slice].size() - 1; i >= 0; i--) begin
+        if (drops[slice][i].dest == dest && !drops[slice][i].sure) begin
+          found = 1;
+          drops[slice].delete(i);
+        end
+      end
+      if (found && dropped) drops[slice].push_back('{dest: dest, first: cycle - 1, last: cycle - 1, sure: 1});
+    endfunction
+
+    // Count the drops taken before the given cycle into the bit
+    function void settle_drops(int slice, longint from_cycle);
+      for (int i = 0; i < drops[slice].size(); i++) begin
+        if (drops[slice][i].last < from_cycle) begin
+          if (drops[slice][i].sure) drop_may_be_clear[slice] = 0;
+          drop_may_be_set[slice] = 1;
+          drops[slice].delete(i);
+          i--;
+        end
+      end
+    endfunction
+
+    // A read of STATUS that reached the core side in a cycle from first to
+    // last. A drop shows from the cycle after it. Bit 0 is compared only
+    // where the bench knows it.
+    function void check_status(int slice, logic [31:0] value, longint first, longint last, string what,
+                               bit clamp_known = 1);
+      bit    may_be_set;
+      string clamp_text;
+      string drop_text;
+      settle_drops(slice, first);
+      may_be_set = drop_may_be_set[slice];
+      foreach (drops[slice][i]) if (drops[slice][i].first < last) may_be_set = 1;
+      if (value[31:2] != 0 || (clamp_known && value[0] != slice_clamped[slice]) ||
+          (value[1] && !may_be_set) || (!value[1] && !drop_may_be_clear[slice])) begin
+        clamp_text = clamp_known ? $sformatf("%0d", slice_clamped[slice]) : "either";
+        drop_text  = (may_be_set && drop_may_be_clear[slice]) ? "either" : $sformatf("%0d", may_be_set);
+        fail($sformatf("%s: slice %0d STATUS reads 0x%08x between cycles %0d and %0d, expected bit 0 %s and bit 1 %s",
+                       what, slice, value, first, last, clamp_text, drop_text));
+      end
+      drop_may_be_clear[slice] = !value[1];
+      drop_may_be_set[slice]   = value[1];
+      if (!clamp_known) slice_clamped[slice] = value[0];
+    endfunction
+
+    // A write of STATUS that reached the core side in a cycle from first to
+    // last. A drop in the cycle of a clearing write wins, so a drop that may
+    // fall before the write may as well have been cleared.
+    function void write_status(int slice, logic [31:0] data, longint first, longint last);
+      if (data[0]) slice_clamped[slice] = 0;
+      if (!data[1]) return;
+      settle_drops(slice, first);
+      drop_may_be_clear[slice] = 1;
+      drop_may_be_set[slice]   = 0;
+      foreach (drops[slice][i]) if (drops[slice][i].first < last) drops[slice][i].sure = 0;
     endfunction
 
     // Grant seen at the given cycle number

@@ -51,7 +51,7 @@
           int node;
           node = slice + 1;
           reg_check(node, SLICE_ID, ID_SLICE + slice, "slice ID");
-          reg_check(node, SLICE_STATUS, {31'd0, model.slice_clamped[slice]}, "slice STATUS");
+          check_slice_status(slice, "slice STATUS");
           reg_check(node, SLICE_AI_STEP, AI_STEP_RESET, "AI_STEP");
           reg_check(node, SLICE_PERIOD_SHIFT, PERIOD_SHIFT_RESET, "PERIOD_SHIFT");
           reg_check(node, SLICE_DELAY_TARGET, DELAY_TARGET_RESET, "DELAY_TARGET");
@@ -934,6 +934,7 @@
     longint     number;
     int         id;
     logic [31:0] status;
+    ring_result_t reply;
     collision_t results[$];
     bit         seen_clamp;
     bit         seen_clean;
@@ -971,9 +972,12 @@
       wait_grant(dest, previous, 3000, granted);
       wait_ack(id, number);
       wait_until_cycle(granted + 20);
-      reg_read(2, SLICE_STATUS, status);
+      ring_access(2, 0, SLICE_STATUS, 0, reply);
+      if (reply.error || reply.dropped) bench_fail("read of slice 1 STATUS failed");
+      else model.check_status(1, reply.data, reply.sent, reply.answered, "slice 1 STATUS after an acknowledgment near a grant", 0);
+      status = reply.data;
       if (status[0]) begin
-        reg_write(2, SLICE_STATUS, 1);
+        write_slice_status(1, 1);
         model.set_inflight(dest, FLIT_BYTES, cycle);
         send_ack(dest, FLIT_BYTES, number);
         seen_clamp = 1;
@@ -1133,21 +1137,21 @@
     send_ack(first, 2000, number);
     wait_cycles(300);
     count_grants(first, 9, "after the clamp");
-    reg_check(2, SLICE_STATUS, 1, "slice 1 STATUS after the clamp");
-    reg_write(2, SLICE_STATUS, 0);
-    reg_check(2, SLICE_STATUS, 1, "slice 1 STATUS after writing 0");
-    reg_write(2, SLICE_STATUS, 1);
-    reg_check(2, SLICE_STATUS, 0, "slice 1 STATUS after writing 1");
-    model.slice_clamped[1] = 0;
+    if (!model.slice_clamped[1]) bench_fail("the acknowledgment of 2000 bytes did not clamp in the model");
+    check_slice_status(1, "slice 1 STATUS after the clamp");
+    write_slice_status(1, 0);
+    check_slice_status(1, "slice 1 STATUS after writing 0");
+    write_slice_status(1, 1);
+    check_slice_status(1, "slice 1 STATUS after writing 1");
     send_ack(second, 0, number);
     wait_cycles(50);
-    reg_check(3, SLICE_STATUS, 0, "slice 2 STATUS after a zero-byte acknowledgment");
+    check_slice_status(2, "slice 2 STATUS after a zero-byte acknowledgment");
     send_ack(second, (1 << 20) - 1, number);
     wait_cycles(300);
     count_grants(second, 6, "after the clamp");
-    reg_check(3, SLICE_STATUS, 1, "slice 2 STATUS after the clamp");
-    reg_write(3, SLICE_STATUS, 1);
-    model.slice_clamped[2] = 0;
+    if (!model.slice_clamped[2]) bench_fail("the acknowledgment of 2^20 - 1 bytes did not clamp in the model");
+    check_slice_status(2, "slice 2 STATUS after the clamp");
+    write_slice_status(2, 1);
     check_statuses();
 
     // enable of an enabled destination changes only its limit
@@ -2090,6 +2094,7 @@
         bench_fail($sformatf("destination 0x%03x: %0d records applied, fewer than the %0d of an earlier trial whose records came sooner after the enable",
                              dest, applied, previous_applied));
       if (applied >= 0) previous_applied = applied;
+      if (applied >= 0) model.drops_known(dest, applied < 3, cycle);
       model.check_rate_word(dest, word, cycle);
       model.check_flags(dest, flags);
     end

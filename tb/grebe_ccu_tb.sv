@@ -688,6 +688,7 @@ module grebe_ccu_tb;
       end
       return;
     end
+    if (model_active) model.record_seen(item.dest, number, pending_enable[item.dest]);
     if (item.tracked && model_active) begin
       if (pending_enable[item.dest])
         held_records[item.dest].push_back('{rx_ts: item.rx_ts, tx_ts: item.tx_ts, ce: item.ce, number: number});
@@ -1215,11 +1216,25 @@ module grebe_ccu_tb;
       reg_check(NODE_SCHEDULER, SCHED_CREDIT + v, credit_model[v], $sformatf("CREDIT[%0d]", v));
   endtask
 
+  // Slice STATUS against the model, and writes that the model follows
+  task automatic check_slice_status(input int slice, input string what, input bit clamp_known = 1);
+    ring_result_t result;
+    ring_access(slice + 1, 0, SLICE_STATUS, 0, result);
+    if (result.error || result.dropped) bench_fail($sformatf("%s: read of slice %0d STATUS failed", what, slice));
+    else model.check_status(slice, result.data, result.sent, result.answered, what, clamp_known);
+  endtask
+
+  task automatic write_slice_status(input int slice, input logic [31:0] value);
+    ring_result_t result;
+    ring_access(slice + 1, 1, SLICE_STATUS, value, result);
+    if (result.error || result.dropped) bench_fail($sformatf("write of 0x%08x to slice %0d STATUS failed", value, slice));
+    else model.write_status(slice, value, result.sent, result.answered);
+  endtask
+
   task automatic check_statuses();
     reg_check(NODE_TOP, TOP_STATUS, {31'd0, top_status_expected}, "top STATUS");
     reg_check(NODE_TOP, TOP_DROP_COUNT, drop_count_expected, "DROP_COUNT");
-    for (int s = 0; s < SLICES; s++)
-      reg_check(s + 1, SLICE_STATUS, {31'd0, model.slice_clamped[s]}, $sformatf("slice %0d STATUS", s));
+    for (int s = 0; s < SLICES; s++) check_slice_status(s, $sformatf("slice %0d STATUS", s));
     reg_check(NODE_SCHEDULER, SCHED_STATUS, 0, "scheduler STATUS (token rules)");
   endtask
 
