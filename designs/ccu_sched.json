@@ -74,7 +74,7 @@
       "+test=collisions",
       "+test=window",
       "+test=credits",
-      "+test=ring",
+      "+test=ring,status",
       "+test=slot_cycles",
       "+test=records",
       "+test=bursts"

@@ -49,3 +49,13 @@ max = 2878.3
 [[goal]]
 figure = "nets_rerouted"
 max = 30
+
+# A slice STATUS bit 1 that no dropped record sets
+[[fault]]
+patch = "tests/faults/status_drop_never_set.patch"
+fails = "bench:run/test=ring,status"
+
+# A slice STATUS bit 1 that a record of an enabled destination sets
+[[fault]]
+patch = "tests/faults/status_drop_enabled_record.patch"
+fails = "bench:run/test=ring,status"

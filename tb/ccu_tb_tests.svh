@@ -2789,3 +2789,227 @@
     quiesce();
     final_checks(audit);
   endtask
+
+  // Slice STATUS bit 1
+
+  // Read a slice's STATUS against the value that the test expects, and
+  // against the model
+  task automatic expect_status(input int slice, input logic [31:0] expected, input string what);
+    ring_result_t result;
+    ring_access(slice + 1, 0, SLICE_STATUS, 0, result);
+    if (result.error || result.dropped) begin
+      bench_fail($sformatf("%s: read of slice %0d STATUS failed", what, slice));
+      return;
+    end
+    if (result.data !== expected)
+      bench_fail($sformatf("%s: slice %0d STATUS reads 0x%08x, expected 0x%08x", what, slice, result.data, expected));
+    model.check_status(slice, result.data, result.sent, result.answered, what);
+  endtask
+
+  // Send one record for a destination that is not enabled, and give the
+  // rate pipeline time to take it
+  task automatic drop_one(input int dest);
+    longint number;
+    send_mark(dest, 100, 1, number);
+    wait_until_cycle(number + 16);
+  endtask
+
+  // A STATUS access of a slice, and one record for the destination
+  // registered the given number of cycles after the cycle in which the
+  // access's frame enters the ring
+  task automatic access_with_drop(input int slice, input bit write, input logic [31:0] data, input int dest,
+                                  input int offset, output ring_result_t result, output bit on_time);
+    longint sent;
+    longint number;
+    int     id;
+    fork
+      ring_access(slice + 1, write, SLICE_STATUS, data, result);
+      begin
+        #0.001;
+        wait (ring.queue.size() == 0);
+        sent = cycle;
+        push_mark(dest, 100, 1, sent + offset - 1, 1, id);
+        wait_mark(id, number);
+      end
+    join
+    on_time = (sent == result.sent) && (number == sent + offset) && !result.error && !result.dropped;
+    if (!on_time)
+      bench_fail($sformatf("slice %0d STATUS %s: frame sent in cycle %0d (%0d), record registered in cycle %0d, expected %0d",
+                           slice, write ? "write" : "read", sent, result.sent, number, sent + offset));
+    wait_until_cycle(number + 16);
+  endtask
+
+  // A drop and a clearing write in one cycle. The ring clock is held at two
+  // core cycles, so every frame enters the ring at one phase of the core
+  // clock and reaches the slice's core side a fixed number of cycles later,
+  // reads and writes alike. Reads swept against records find the record that
+  // the rate pipeline takes in the read's own cycle: the records before it
+  // show, and it does not. A clearing write sent in its place then meets that
+  // drop, and the bit must stay set, while the write clears the drop one
+  // cycle earlier.
+  localparam int MEET_FIRST = 3;
+  localparam int MEET_LAST  = 16;
+
+  task automatic drop_meets_clear(input int slice, input int dest);
+    ring_result_t result;
+    bit           on_time;
+    bit           shown[$];
+    int           last_shown;
+    int           changes;
+    real          ring_kept;
+    logic [31:0]  expected;
+    string        list;
+    string        what;
+
+    ring_kept   = ring_period;
+    ring_period = 2.0 * core_period;
+    wait_cycles(20);
+
+    // reads swept against records
+    last_shown = -1;
+    changes    = 0;
+    list       = "";
+    for (int offset = MEET_FIRST; offset <= MEET_LAST; offset++) begin
+      access_with_drop(slice, 0, 0, dest, offset, result, on_time);
+      model.check_status(slice, result.data, result.sent, result.answered, "read near a drop");
+      if (result.data[1]) last_shown = offset;
+      if (shown.size() > 0 && result.data[1] != shown[shown.size() - 1]) changes++;
+      shown.push_back(result.data[1]);
+      list = {list, $sformatf(" %0d", result.data[1])};
+      expect_status(slice, 2, "after a drop near a read");
+      write_slice_status(slice, 2);
+      expect_status(slice, 0, "after a write of 2");
+    end
+    note($sformatf("slice %0d: reads of STATUS with a record %0d to %0d cycles after their frame show bit 1 as%s",
+                   slice, MEET_FIRST, MEET_LAST, list));
+    if (!shown[0] || shown[shown.size() - 1] || changes != 1) begin
+      bench_fail($sformatf("slice %0d: reads swept against drops did not show each early drop and no late one", slice));
+      ring_period = ring_kept;
+      return;
+    end
+    note($sformatf("slice %0d: a record %0d cycles after the frame is taken in the cycle in which the access reaches the core side",
+                   slice, last_shown + 1));
+
+    // clearing writes at that cycle and around it
+    for (int offset = last_shown - 1; offset <= last_shown + 2; offset++) begin
+      drop_one(dest);
+      expect_status(slice, 2, "before a clearing write near a drop");
+      access_with_drop(slice, 1, 2, dest, offset, result, on_time);
+      model.write_status(slice, 2, result.sent, result.answered);
+      expected = (offset > last_shown) ? 2 : 0;
+      if (offset == last_shown + 1) what = "after a drop in the cycle of a clearing write";
+      else if (offset > last_shown) what = "after a drop one cycle after a clearing write";
+      else what = $sformatf("after a drop %0d cycles before a clearing write", last_shown + 1 - offset);
+      expect_status(slice, expected, what);
+      if (expected[1]) write_slice_status(slice, 2);
+    end
+    note($sformatf("slice %0d: a drop and a clearing write met in one cycle, with records registered %0d cycles after the write's frame",
+                   slice, last_shown + 1));
+    ring_period = ring_kept;
+    wait_cycles(20);
+  endtask
+
+  task automatic test_status();
+    int          never[SLICES];
+    int          live[$];
+    int          everyone[$];
+    int          rates[$];
+    int          limits[$];
+    int          out_dest;
+    int          retired;
+    int          id;
+    longint      number;
+    logic [63:0] word;
+    logic [3:0]  flags;
+
+    power_on(2.5);
+    model.record_latency_max = 16;
+    model.notice_latency_max = 16;
+    for (int v = 0; v < VCS; v++) set_init_credit(v, 0);
+    packer_hold = 1;
+    start_grants();
+
+    // destinations of slice 2 on channels of their own, whose tokens wait
+    // in the scheduler without credits
+    live     = '{dest_of(2, 0), dest_of(2, 1), dest_of(2, 2), dest_of(2, 3)};
+    out_dest = dest_of(2, 4);
+    retired  = dest_of(2, 5);
+    everyone = live;
+    everyone.push_back(out_dest);
+    everyone.push_back(retired);
+    foreach (everyone[i]) begin
+      rates.push_back(1000 + 500 * i);
+      limits.push_back(65536);
+    end
+    for (int s = 0; s < SLICES; s++) never[s] = dest_of(s, 60 + s);
+    enable_list(everyone, rates, limits);
+
+    // records of enabled destinations are applied and never set bit 1
+    for (int i = 0; i < 12; i++) push_mark(everyone[i % 6], 300 * i + 7, i % 3 == 0, 0, 1, id);
+    wait_mark(id, number);
+    wait_until_cycle(number + 40);
+    for (int s = 0; s < SLICES; s++) expect_status(s, 0, "after records of enabled destinations");
+    audit_list(everyone);
+
+    // a destination never enabled, in each slice, sets bit 1 of its own slice
+    for (int s = 0; s < SLICES; s++) begin
+      drop_one(never[s]);
+      for (int t = 0; t < SLICES; t++)
+        expect_status(t, (t == s) ? 2 : 0, $sformatf("after a record of 0x%03x, never enabled", never[s]));
+      write_slice_status(s, 2);
+      expect_status(s, 0, "after a write of 2");
+    end
+
+    // a destination disabled while its token is out
+    disable_dest(out_dest);
+    probe(out_dest, 0, word, flags);
+    if (flags[1:0] != 2'b10) bench_fail($sformatf("flags 0x%x of a disabled destination whose token is out", flags));
+    model.check_flags(out_dest, flags);
+    drop_one(out_dest);
+    expect_status(2, 2, "after a record of a destination disabled while its token is out");
+    write_slice_status(2, 2);
+    expect_status(2, 0, "after a write of 2");
+
+    // a destination disabled, then its token retired
+    retire_waiting('{retired});
+    probe(retired, 0, word, flags);
+    if (flags[1:0] != 2'b00) bench_fail($sformatf("flags 0x%x after the token of a disabled destination came back", flags));
+    model.check_flags(retired, flags);
+    drop_one(retired);
+    expect_status(2, 2, "after a record of a destination whose token was retired");
+
+    // each bit cleared alone, and a write of 0
+    send_ack(live[0], 300, number);
+    wait_until_cycle(number + 20);
+    if (!model.slice_clamped[2]) bench_fail("the acknowledgment of 300 bytes did not clamp in the model");
+    expect_status(2, 3, "after a clamp with bit 1 set");
+    write_slice_status(2, 0);
+    expect_status(2, 3, "after a write of 0");
+    write_slice_status(2, 1);
+    expect_status(2, 2, "after a write of 1, which clears bit 0");
+    send_ack(live[1], 300, number);
+    wait_until_cycle(number + 20);
+    expect_status(2, 3, "after a second clamp");
+    write_slice_status(2, 2);
+    expect_status(2, 1, "after a write of 2, which clears bit 1");
+    write_slice_status(2, 3);
+    expect_status(2, 0, "after a write of 3");
+
+    // a drop and a clearing write in one cycle
+    drop_meets_clear(2, never[2]);
+
+    // a core reset clears both bits
+    drop_one(never[1]);
+    drop_one(never[3]);
+    send_ack(live[2], 300, number);
+    wait_until_cycle(number + 20);
+    expect_status(1, 2, "before a core reset");
+    expect_status(2, 1, "before a core reset");
+    expect_status(3, 2, "before a core reset");
+    core_reset_assert();
+    wait_cycles(12);
+    core_reset_release();
+    wait_ready();
+    for (int s = 0; s < SLICES; s++) expect_status(s, 0, "after a core reset");
+    check_statuses();
+  endtask

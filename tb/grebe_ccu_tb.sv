@@ -66,6 +66,8 @@ module grebe_ccu_tb;
   // Run control
 
   string    test_name;
+  string    test_list[$];
+  bit       powered;
   real      core_period;
   real      ring_period;
   real      core_high;
@@ -328,13 +330,7 @@ module grebe_ccu_tb;
     drive_ack_valid     = 0;
     drive_ack_data      = '0;
     drive_credit        = '0;
-    mark_generator_on   = 0;
     generator_slice     = 0;
-    generator_ce_permille = 125;
-    generator_slice_mask  = 4'hf;
-    ack_generator_on    = 0;
-    ack_auto            = 0;
-    ack_age             = 40;
     ack_debt_slice      = 0;
     grant_total         = 0;
     mark_total          = 0;
@@ -343,35 +339,26 @@ module grebe_ccu_tb;
     ack_offered         = 0;
     started             = 0;
     start_cycle         = 0;
-    packer_hold         = 0;
-    packer_latency_min  = 16;
-    packer_latency_max  = 48;
-    recovery_channel    = -1;
-    recovery_expect     = -1;
     recovery_checked    = 0;
-    burst_channel       = -1;
-    burst_waiting       = 0;
     last_any_grant      = -FAR;
     grant_streak        = 0;
-    react_dest          = -1;
     react_delay         = 0;
-    liveness_on         = 1;
     enable_jobs         = 0;
     audit_jobs          = 0;
     config_jobs         = 0;
     loop_jobs           = 0;
     burst_jobs          = 0;
-    background_on       = 0;
     background_dropped  = 0;
     background_served   = 0;
     access_count        = 0;
-    liveness_base       = 300;
     top_status_expected = 0;
     drop_count_expected = 0;
     ring_edges          = 0;
     ring_reset_by_bench = 1;
     ring_total_edges    = 0;
     ring_low_edges      = 0;
+    powered             = 0;
+    default_knobs();
     for (int i = 0; i < 1024; i++) begin
       mark_number_of[i] = 0;
       mark_done_of[i]   = 0;
@@ -387,12 +374,38 @@ module grebe_ccu_tb;
     end
     clear_core_side();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    split_tests(test_name);
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("trace_dest=%d", trace_dest)) trace_dest = -1;
     stall_trace = $test$plusargs("trace_stalls");
     ring_period = 10.0;
     void'($urandom(seed));
   end
+
+  // Traffic, packer and check settings that a test may change
+  function void default_knobs();
+    mark_generator_on        = 0;
+    generator_ce_permille    = 125;
+    generator_slice_mask     = 4'hf;
+    ack_generator_on         = 0;
+    ack_auto                 = 0;
+    ack_age                  = 40;
+    packer_hold              = 0;
+    packer_latency_min       = 16;
+    packer_latency_max       = 48;
+    recovery_channel         = -1;
+    recovery_expect          = -1;
+    burst_channel            = -1;
+    burst_waiting            = 0;
+    react_dest               = -1;
+    liveness_on              = 1;
+    liveness_base            = 300;
+    background_on            = 0;
+    model.record_latency_min = 2;
+    model.record_latency_max = 32;
+    model.notice_latency_max = 32;
+    model.pace_tolerance     = 0;
+  endfunction
 
   // Everything the core reset clears on the bench side
   function void clear_core_side();
@@ -1259,9 +1272,34 @@ module grebe_ccu_tb;
     calibrate_time(1);
   endtask
 
-  // Power-on of both domains
+  // Tests named in one run, separated by commas
+  function void split_tests(string names);
+    int start;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++) begin
+      if (i == names.len() || names[i] == ",") begin
+        test_list.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // Power-on of both domains. A later test of the run starts from a reset
+  // of each domain, with the bench's settings back at their defaults.
   task automatic power_on(input real ring_ns);
     if (!$value$plusargs("ring_ns=%f", ring_period)) ring_period = ring_ns;
+    if (powered) begin
+      default_knobs();
+      ring_reset_pulse(6);
+      core_reset_assert();
+      wait_cycles(10);
+      core_reset_release();
+      wait_ready();
+      calibrate_time(1);
+      note($sformatf("both domains reset for the next test, ring period %0.3f ns", ring_period));
+      return;
+    end
+    powered     = 1;
     core_rst_n  = 0;
     ring_rst_n  = 0;
     core_reset_by_bench = 1;
@@ -1305,26 +1343,44 @@ module grebe_ccu_tb;
 
   `include "ccu_tb_tests.svh"
 
-  // Run selection, one process a run
+  // Run selection, one process a test. The tests of a run's list take
+  // their turns in order, and the last one ends the run.
+  int   test_index;
+  event test_turn;
+
+  task automatic wait_turn(input string name);
+    while (!(test_index < test_list.size() && test_list[test_index] == name)) @(test_turn);
+    if (test_index > 0) note($sformatf("test %s", name));
+  endtask
+
+  task automatic next_test();
+    test_index++;
+    if (test_index >= test_list.size()) finish_run();
+    -> test_turn;
+  endtask
+
   initial begin
     #1;
+    test_index = 0;
     note($sformatf("run %s", test_name));
-    if (!(test_name inside {"workload", "latency", "core_reset", "ring_reset", "one_slice", "collisions", "window",
-                            "credits", "ring", "slot_cycles", "records", "bursts"}))
-      abort_run($sformatf("unknown test %s", test_name));
+    foreach (test_list[i])
+      if (!(test_list[i] inside {"workload", "latency", "core_reset", "ring_reset", "one_slice", "collisions", "window",
+                                 "credits", "ring", "slot_cycles", "records", "bursts", "status"}))
+        abort_run($sformatf("unknown test %s", test_list[i]));
   end
 
-  initial begin #2; if (test_name == "workload") begin test_workload(); finish_run(); end end
-  initial begin #2; if (test_name == "latency") begin test_latency(); finish_run(); end end
-  initial begin #2; if (test_name == "core_reset") begin test_core_reset(); finish_run(); end end
-  initial begin #2; if (test_name == "ring_reset") begin test_ring_reset(); finish_run(); end end
-  initial begin #2; if (test_name == "one_slice") begin test_one_slice(); finish_run(); end end
-  initial begin #2; if (test_name == "collisions") begin test_collisions(); finish_run(); end end
-  initial begin #2; if (test_name == "window") begin test_window(); finish_run(); end end
-  initial begin #2; if (test_name == "credits") begin test_credits(); finish_run(); end end
-  initial begin #2; if (test_name == "ring") begin test_ring(); finish_run(); end end
-  initial begin #2; if (test_name == "slot_cycles") begin test_slot_cycles(); finish_run(); end end
-  initial begin #2; if (test_name == "records") begin test_records(); finish_run(); end end
-  initial begin #2; if (test_name == "bursts") begin test_bursts(); finish_run(); end end
+  initial begin #2; forever begin wait_turn("workload");    test_workload(); next_test(); end end
+  initial begin #2; forever begin wait_turn("latency");     test_latency(); next_test(); end end
+  initial begin #2; forever begin wait_turn("core_reset");  test_core_reset(); next_test(); end end
+  initial begin #2; forever begin wait_turn("ring_reset");  test_ring_reset(); next_test(); end end
+  initial begin #2; forever begin wait_turn("one_slice");   test_one_slice(); next_test(); end end
+  initial begin #2; forever begin wait_turn("collisions");  test_collisions(); next_test(); end end
+  initial begin #2; forever begin wait_turn("window");      test_window(); next_test(); end end
+  initial begin #2; forever begin wait_turn("credits");     test_credits(); next_test(); end end
+  initial begin #2; forever begin wait_turn("ring");        test_ring(); next_test(); end end
+  initial begin #2; forever begin wait_turn("slot_cycles"); test_slot_cycles(); next_test(); end end
+  initial begin #2; forever begin wait_turn("records");     test_records(); next_test(); end end
+  initial begin #2; forever begin wait_turn("bursts");      test_bursts(); next_test(); end end
+  initial begin #2; forever begin wait_turn("status");      test_status(); next_test(); end end
 
 endmodule
