@@ -477,7 +477,11 @@ The rate word of a destination holds these fields.
 
 The fields add up to 64 bits. Each operation reads the slice's copy of the slot
 count ``T`` once, when it enters the rate pipeline, and uses ``now = (T mod
-4096) * 16`` and the period ``p = (T >> PERIOD_SHIFT) mod 32``.
+4096) * 16`` and the period ``p = (T >> PERIOD_SHIFT) mod 32``. The copy is
+one register behind the scheduler's count, because ``time_out`` leaves the
+scheduler's slot count register and ``time_in`` ends at the copy with no
+station between them (document *grebe-ccu bus plan*), so an operation that
+enters the rate pipeline in cycle ``c`` uses the slot count of cycle ``c - 1``.
 
 A feedback record for the destination updates the word in this order. Shifts
 of signed values round toward minus infinity.

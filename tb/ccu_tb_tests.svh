@@ -2460,10 +2460,10 @@
 
   // Notice order
 
-  // The slice's copy of the slot count may trail the scheduler's count by up
-  // to this many cycles, so a turn read back as a slot is known to within the
-  // cycles of that slot and this many more.
-  localparam int SLOT_COPY_LAG = 2;
+  // The slice's copy of the slot count trails the scheduler's count by this
+  // many cycles, so a turn read back as a slot falls in the cycles of that
+  // slot moved on by exactly this many.
+  localparam int SLOT_COPY_LAG = 1;
 
   // Where the notice pointer goes from local ID from (-1 for a pointer with
   // nothing pending yet) when it moves in cycle moment. With nothing pending
@@ -2565,7 +2565,7 @@
       end
 
       // cycles in which the chosen notice can have been taken
-      first = max2(max2(model.cycle_of_slot(slots[chosen]), arrivals[chosen]), first + 1);
+      first = max2(max2(model.cycle_of_slot(slots[chosen]) + SLOT_COPY_LAG, arrivals[chosen]), first + 1);
       last  = model.cycle_of_slot(slots[chosen] + 1) - 1 + SLOT_COPY_LAG;
       if (first > last)
         bench_fail($sformatf("%s: local %0d arrived in cycle %0d but was taken in slot %0d, which ends before it",
@@ -2615,7 +2615,7 @@
       departure = int'(word[DEP_LSB +: DEP_W]);
       base      = model.slot_at(arrivals[i] - SLOT_COPY_LAG) - 1;
       slots.push_back(base + positive_mod((departure >> 4) - base, 4096));
-      if ((departure & 15) != 0 || slots[i] > model.slot_at(arrivals[i] + model.notice_latency_max))
+      if ((departure & 15) != 0 || slots[i] > model.slot_at(arrivals[i] + model.notice_latency_max - SLOT_COPY_LAG))
         bench_fail($sformatf("destination 0x%03x departure %0d is not a slot from its grant notice on, so its turn cannot be read",
                              dests[i], departure));
     end
@@ -2686,6 +2686,47 @@
     retire_waiting(everyone);
   endtask
 
+  // The slot that a lone grant notice reads, to the cycle. Its insert is
+  // written 12 cycles after the notice is taken, and the destination waited
+  // long past its departure, so the notice clamped the departure to the slot
+  // count that the slice's copy held in the cycle of its turn.
+  task automatic lone_notice_slot(input int dest, input int trial, output longint taken);
+    int          single[$];
+    longint      granted[$];
+    logic [31:0] dest_stamp;
+    logic [31:0] time_stamp;
+    logic [63:0] word;
+    logic [3:0]  flags;
+    longint      expected;
+    int          departure;
+    single = '{dest};
+    taken  = -1;
+    wait_due(single, 40);
+    while ((cycle & 1) != trial) wait_cycles(1);
+    grant_in_order(single, granted);
+    wait_until_cycle(granted[0] + 24);
+    reg_read(NODE_SCHEDULER, SCHED_STAMP_DEST, dest_stamp);
+    reg_read(NODE_SCHEDULER, SCHED_STAMP_TIME, time_stamp);
+    taken = longint'(time_stamp) - (GRANT_TO_INSERT - 2);
+    if (!dest_stamp[12] || dest_stamp[10] || dest_stamp[9:0] != dest[9:0] || taken < granted[0] + 2 ||
+        taken > granted[0] + 3) begin
+      bench_fail($sformatf("STAMP_DEST 0x%04x and STAMP_TIME %0d after the grant of 0x%03x in cycle %0d, expected its insert 14 or 15 cycles later",
+                           dest_stamp, time_stamp, dest, granted[0]));
+      taken = -1;
+      return;
+    end
+    probe(dest, 0, word, flags);
+    model.check_rate_word(dest, word, cycle);
+    model.check_flags(dest, flags);
+    departure = int'(word[DEP_LSB +: DEP_W]);
+    expected  = positive_mod(model.slot_at(taken - SLOT_COPY_LAG), 4096);
+    note($sformatf("grant notice of 0x%03x taken in cycle %0d (slot %0d), departure slot %0d", dest, taken,
+                   positive_mod(model.slot_at(taken), 4096), departure >> 4));
+    if ((departure & 15) != 0 || (departure >> 4) != expected)
+      bench_fail($sformatf("grant notice of 0x%03x taken in cycle %0d set departure %0d, expected slot %0d, the slot count of cycle %0d",
+                           dest, taken, departure, expected, taken - SLOT_COPY_LAG));
+  endtask
+
   // A wrap to local 41 with local 40 arriving one cycle behind it. The
   // pointer rests at 100, so 41 is taken first and 40 in the next cycle. Two
   // trials of opposite cycle parity, so that in one of them the two turns
@@ -2701,6 +2742,9 @@
     longint arrivals[$];
     longint slots[$];
     int     seen;
+    longint taken;
+    int     firsts;
+    int     seconds;
 
     pair     = '{256 + 41, 256 + 40};
     setter   = '{256 + 100};
@@ -2726,6 +2770,18 @@
       if (slots[0] != slots[1]) seen++;
     end
     if (seen == 0) bench_fail("slice 1 wrap to 41: both notices were taken in one slot in every trial, so their order was not seen");
+
+    // lone notices taken in the first and in the second cycle of a slot
+    firsts  = 0;
+    seconds = 0;
+    for (int trial = 0; trial < 4 && (firsts == 0 || seconds == 0); trial++) begin
+      lone_notice_slot(setter[0], trial % 2, taken);
+      if (taken >= 0 && model.cycle_of_slot(model.slot_at(taken)) == taken) firsts++;
+      else if (taken >= 0) seconds++;
+    end
+    if (firsts == 0 || seconds == 0)
+      bench_fail($sformatf("lone grant notices: %0d taken in the first cycle of a slot and %0d in the second, expected both",
+                           firsts, seconds));
     retire_waiting(everyone);
   endtask
 
