@@ -135,5 +135,26 @@ $(CLOCK_REPORT_DIR)/$(LEVEL)_%.rpt: $(BUILD)/6_1_finish.odb $(FINAL)/$(LEVEL)_%.
 	  $(PNR_CMD) scripts/clock_report.tcl > $(@D)/logs/$(LEVEL)_$*.log 2>&1 || (tail -20 $(@D)/logs/$(LEVEL)_$*.log; exit 1)
 	@test -s $@
 
+# Worst setup paths of the routed top, split into clock and data
+# One slow-corner session on the final netlist, the partitions' timing views
+# and the extracted wires. TRACE_BUILD names another build folder and
+# TRACE_ENDPOINTS adds endpoints, so that two layouts can be compared endpoint
+# by endpoint.
+TRACE_BUILD ?= build
+TRACE_DIR := build/setup_trace
+TRACE_NAME ?= $(FLAT_TOP)
+TRACE_SPEF ?= $(TRACE_BUILD)/$(FLAT_TOP)/final/$(FLAT_TOP)_slow.spef
+TRACE_ENDPOINTS ?=
+.PHONY: setup_trace
+setup_trace:
+	@mkdir -p $(TRACE_DIR)/logs
+	@echo "setup trace: $(FLAT_TOP) of $(TRACE_BUILD), slow corner"
+	@TRACE_LIBS="$(CELL_LIBS) $(MACRO_LIBS) $(foreach part,$(PARTITIONS),$(TRACE_BUILD)/$(part)/final/$(part)_slow.lib)" \
+	  TRACE_NETLIST=$(TRACE_BUILD)/$(FLAT_TOP)/final/$(FLAT_TOP).v TRACE_TOP=$(FLAT_TOP) TRACE_SPEF=$(TRACE_SPEF) \
+	  TRACE_SDC=$(FLAT_SDC) TRACE_ENDPOINTS='$(TRACE_ENDPOINTS)' TRACE_OUT=$(TRACE_DIR)/$(TRACE_NAME).tsv \
+	  sta -no_splash -exit scripts/setup_trace.tcl > $(TRACE_DIR)/logs/$(TRACE_NAME).log 2>&1 \
+	  || (tail -20 $(TRACE_DIR)/logs/$(TRACE_NAME).log; exit 1)
+	@grep '^setup_trace:' $(TRACE_DIR)/logs/$(TRACE_NAME).log
+
 # Equivalence of the level's last netlist with its RTL
 equiv: $(EQUIV_DIR)/equiv.rpt
