@@ -205,7 +205,7 @@ Scan
    * - 2
      - ``core_clk``
      - ``scan_in[2]``, ``scan_out[2]``
-     - 5,555
+     - 5,559
    * - 3
      - ``core_clk``
      - ``scan_in[3]``, ``scan_out[3]``
@@ -217,9 +217,11 @@ Scan
 
 Every chain inverts, since the kit's scan flop has only an inverted output,
 so a bit comes out inverted after as many shifts as its chain has flops. The
-lengths are those of release 1.3, where a shift simulation of the routed
+lengths are those of release 1.4, where a shift simulation of the routed
 netlist passed each chain through end to end (``make signoff_scripts``, run
-R018). The spare flops are in no chain.
+R019). Release 1.4 spliced the spare flop that holds each slice's new
+``STATUS`` bit into chain 2, which is four flops longer than in release 1.3;
+the other spare flops are in no chain.
 
 Shift at 100 MHz (10 ns) on both clocks with ``scan_en`` and ``test_mode`` high.
 ``test_mode`` bypasses the reset synchronizers, and with ``scan_en`` it holds
@@ -316,13 +318,20 @@ checksums in ``files.txt`` there. The partitions' own views stand under
    * - SDC
      - the block's constraints in functional and shift modes, written out from the final database, with the port budgets above
 
-Release 1.3 is a new layout of every level with release 1.2's function, and
-its views stand under ``build/LEVEL/final/``. Every level carries spare cells
-(the plan, "Spare cells"), so a later fix can be made in metal and vias
-alone: the block's outline, pins, supply pins and every cell's master and
-place then stay as they are, and only its GDS, netlist, SPEF and Liberty
-change. Releases 1.2 and 1.1 build from their own commit
-(``make release_1_2_handoff``), under ``build/releases_1_1_1_2/src/build/``.
+Release 1.4 changes release 1.3 in metal and vias alone: the slice's
+``STATUS`` register gains bit 1, made from spare cells already on the die,
+and its masks M1 to M4 with the vias between them change. The block's
+outline, pins, supply pins, LEF, constraints and every cell's master and
+place stay as they are in release 1.3, as does the scheduler. The block's
+GDS changes in the slices' layout that it holds, and its Liberty in the
+slices' timing (the top's worst setup and hold slack stay at +74.7 and
++9.8 ps, run R019). Its netlist and SPEF are release 1.3's, and the slice's
+own netlist, SPEF and Liberty are new. Release 1.3 builds from its own
+commit (``make release_1_3_handoff``) under ``build/release_1_3/src/build/``,
+and releases 1.2 and 1.1 from theirs (``make release_1_2_handoff``) under
+``build/releases_1_1_1_2/src/build/``. Every level carries spare cells (the
+plan, "Spare cells"), so a later fix can also be made in metal and vias
+alone.
 
 The figures that rest on the SRAMs' timing or power view are estimates,
 because the kit gives only a typical view: every timing path into or out of an

@@ -425,6 +425,36 @@ and wires are estimated from placement. Area is standard-cell area.
      - 0 (draws 2 to 4: 0, 0, 0)
      - 0
      - 2,057 of its own
+   * - R019
+     - 065d645
+     - ccu_slice
+     - release 1.4: release 1.3's slice with ``STATUS`` bit 1 on eleven spares, 23 nets routed anew on M2 to M4, recorded whole sign-off, SIGNOFF PASS
+     - +52.8
+     - 0
+     - +13.6 (FF)
+     - not routed globally (release 1.3's)
+     - 0
+     - 2,878
+   * - R019
+     - 065d645
+     - ccu_sched
+     - release 1.4 (release 1.3's scheduler), recorded whole sign-off, SIGNOFF PASS
+     - +41.4
+     - 0
+     - +16.7 (FF)
+     - 0 (release 1.3's)
+     - 0
+     - 4,762
+   * - R019
+     - 065d645
+     - grebe_ccu
+     - release 1.4 (release 1.3's top with the changed slice), recorded whole sign-off, SIGNOFF PASS
+     - +74.7
+     - 0
+     - +9.8 (FF)
+     - 0 (release 1.3's; draws 2 to 4 also 0)
+     - 0
+     - 2,057 of its own
 
 Records
 -------
@@ -447,3 +477,4 @@ Records
 * R016_pacing.rst: the pacing check held to the cycle under contention, and the fault of a calendar one slot early.
 * R017_release_1_3.rst: release 1.3, a new base layout of every level with spare cells, the top's buses on M6 and M7 and the bench findings of release 1.2's review, signed off from a clean checkout.
 * R018_release_1_3_overflow.rst: release 1.3 rebuilt with the top's clock on M4 and M5 and a hold margin of 10 ps, its last global route without overflow at four placement draws, signed off from a clean checkout.
+* R019_release_1_4.rst: release 1.4, the slice's ``STATUS`` bit 1 as a metal-only change of release 1.3's slice on its spare cells, signed off from a clean checkout, with the findings of release 1.3's review (crosstalk on the buses, the gate-level run made by hand, the top's setup loss, the lag of the slot count).

@@ -54,14 +54,14 @@ ccu_slice,core_area_um2,6858.08
 ccu_slice,die_area_um2,7239.14
 ccu_slice,excepted_endpoints,864
 ccu_slice,exceptions,10
-ccu_slice,hold_slack_ns,0.016429
+ccu_slice,hold_slack_ns,0.013618
 ccu_slice,max_delays_ns,11.205
 ccu_slice,period_ns,1.205
-ccu_slice,power_mw,12.2009
+ccu_slice,power_mw,12.2012
 ccu_slice,setup_slack_ns,0.052799
-ccu_slice,synth_cells,15397
-ccu_slice,timed_endpoints,15260
-ccu_slice,wire_length_um,104112
+ccu_slice,synth_cells,15427
+ccu_slice,timed_endpoints,15264
+ccu_slice,wire_length_um,104444
 ccu_slice_eco,bench_ack_permille,1000
 ccu_slice_eco,bench_cycles,12942
 ccu_slice_eco,bench_grant_latency_cycles,5
@@ -99,7 +99,7 @@ grebe_ccu,exceptions,12
 grebe_ccu,hold_slack_ns,0.009782
 grebe_ccu,max_delays_ns,11.205
 grebe_ccu,period_ns,1.205
-grebe_ccu,power_mw,66.2588
+grebe_ccu,power_mw,66.2601
 grebe_ccu,setup_slack_ns,0.074671
 grebe_ccu,synth_cells,5960
 grebe_ccu,timed_endpoints,14102
