@@ -842,7 +842,9 @@ Without contention:
 
 Contention here means another operation ahead in the same queue or pipeline,
 a record or enable of the same destination already in the rate pipeline, an
-exhausted credit, a full calendar slot, or a deferral.
+exhausted credit, a full calendar slot, a deferral, or a pick of the
+destination before the record's reschedule reaches the destination table (the
+updated entry is then the grant's insert).
 
 Resets
 ------
