@@ -75,7 +75,7 @@ After a core reset, software brings the block up in this order:
 #. Read the top's ``ID`` until the access returns without an error response,
    which it does once the clear sweep has ended.
 #. Write ``SLOT_CYCLES`` if the reset value of 2 does not suit. Full grant
-   rate needs a value of 1 or 2.
+   rate needs the reset value of 2, and a write of 1 is rejected.
 #. Write ``INIT_CREDIT`` of each VC to the number of flits that the packer
    can hold for that VC, at most 255.
 #. Write each slice's ``AI_STEP``, ``PERIOD_SHIFT`` and ``DELAY_TARGET`` if

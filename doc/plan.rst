@@ -649,7 +649,7 @@ fewer than five entries loses the rest of its room for good.
      - 5.0
      - 1
      - 1
-     - yes
+     - not allowed
      - 511
    * - 2 (reset value)
      - 2.5
