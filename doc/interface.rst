@@ -535,7 +535,7 @@ now) mod 2^16) >> 4``, sent as a 16-bit slot count.
      - none, and the token is retired
 
 A mark therefore never brings a departure forward. A destination whose
-departure lies more than 2,047 slots in the past reads as if it lay in the
+departure lies more than 2,048 slots in the past reads as if it lay in the
 future, and the clamp then delays its next departure by at most one gap.
 A destination that gets no feedback record for 32 or more update periods
 gets ``n`` modulo 32 increases on its next record.
