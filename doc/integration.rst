@@ -63,6 +63,12 @@ running. A core reset clears all pacing, window and scheduler state. After it
 ends, the block clears its SRAMs for 128 cycles, with ``mark_ready`` and
 ``ack_ready`` low, and grants stay off until software writes 1 to ``START``.
 
+Each reset acts only on rising edges of its own running clock, so hold
+``core_rst_n`` low for at least three rising edges of ``core_clk``, and
+``ring_rst_n`` for at least three rising edges of ``ring_clk``. A shorter pulse
+may be missed. A reset given while its clock is stopped is not seen at all, and
+a core reset missed in this way starts no SRAM clear sweep.
+
 The packer's credit state must restart with the core reset. Drive the packer's
 credit logic from the same reset as ``core_rst_n``, so that it forgets every
 flit granted before the reset. The block ignores ``credit_return`` from the

@@ -862,13 +862,20 @@ Core reset (``core_rst_n``)
 
 Ring reset (``ring_rst_n``)
   Drops every frame in flight on the ring and any access that a node holds,
-  and leaves core state and configuration as they are. The first frame after
-  the reset ends is handled normally.
+  and leaves core state and configuration as they are. The nodes leave reset
+  in the ring cycle that begins with the third rising edge of ``ring_clk`` at
+  which ``ring_rst_n`` is sampled high. A frame that enters before that cycle
+  is dropped.
 
 Both resets are synchronized in their own domain at the top, so a partition
 enters reset on the third rising edge after ``core_rst_n`` is sampled low, in
 the same way as it leaves it. Records that the top accepts in those cycles are
 lost with the rest of the core state.
+
+Each reset acts only on rising edges of its own running clock. Hold
+``core_rst_n`` low for at least three rising edges of ``core_clk``, and
+``ring_rst_n`` for at least three rising edges of ``ring_clk``. A shorter pulse
+may be missed.
 
 A reset of either domain that falls between a node's request and acknowledge
 edges cuts off that access. The node never performs it later and never
