@@ -136,8 +136,9 @@ acknowledgment in every cycle under the sustained workload (see the plan).
 ``mark_ready`` and ``ack_ready`` are low while the core is in reset and during
 the SRAM clear sweep.
 
-A record whose local ID is out of range is accepted and dropped, and counts in
-``DROP_COUNT`` at the top.
+A mark or an acknowledgment whose local ID is out of range is accepted and
+dropped, and each counts one in ``DROP_COUNT`` at the top, so a cycle that
+drops one of each adds two.
 
 Grants and credits
 ~~~~~~~~~~~~~~~~~~
@@ -261,12 +262,12 @@ Top registers (node 0)
      - ``STATUS``
      - RW1C
      - 0
-     - bit 0: a record with an out-of-range destination was dropped
+     - bit 0: a mark or an acknowledgment with an out-of-range local ID was dropped
    * - 0x002
      - ``DROP_COUNT``
      - RO
      - 0
-     - records dropped for an out-of-range destination, 16 bits, saturating
+     - marks and acknowledgments dropped for an out-of-range local ID, 16 bits, saturating
 
 Slice registers (nodes 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
