@@ -219,7 +219,7 @@ after the access completes. Responses and frames for other nodes pass
 unchanged. A frame for nodes 6 and 7 leaves the ring unchanged.
 
 A read response carries the register's value and a write response carries
-the written data. An error response carries data 0. Kind, node and address
+the data as sent. An error response carries data 0. Kind, node and address
 are those of the request, with the kind changed to the response.
 
 A node handles one access at a time. A request that reaches a node while it is
@@ -235,9 +235,12 @@ An access returns an error response when:
 * a reset of either domain cuts off the access before it completes, or
 * the register rejects the value, as listed below.
 
-A write takes effect in the core cycle after it reaches the core side. A
-write to a ``RW1C`` register clears each bit whose data bit is 1 and leaves the
-other bits as they are.
+A write takes effect in the core cycle after it reaches the core side. Write
+data bits above a register's field are ignored (``START`` uses bit 0,
+``DEST_CTRL`` bits 9:0), except that ``PERIOD_SHIFT`` and ``SLOT_CYCLES``
+check the whole 32-bit value against their range. A write to a ``RW1C``
+register clears each bit whose data bit is 1 and leaves the other bits as
+they are.
 Operations already in a pipeline may use the old or the new value, and the
 order is free. A read returns the value in the core cycle in which it reaches
 the core side.
@@ -320,7 +323,7 @@ Slice registers (nodes 1 to 4)
      - ``DEST_CTRL``
      - RW
      - 0
-     - write: bits 9:8 command (1 enable, 2 disable), bits 7:0 local ID. Read: bit 0 a command is pending
+     - write: bits 9:8 command (1 enable, 2 disable), bits 7:0 local ID. Read: bit 0 a command is pending, other bits 0
    * - 0x008
      - ``STAMP_LOCAL``
      - RO
@@ -335,7 +338,7 @@ Slice registers (nodes 1 to 4)
      - ``PROBE_SELECT``
      - RW
      - 0
-     - write: bit 8 selects the window word (1) or the rate word (0), bits 7:0 local ID; starts a probe. Read: bit 9 the probe is pending
+     - write: bit 8 selects the window word (1) or the rate word (0), bits 7:0 local ID; starts a probe. Read: bit 9 the probe is pending, bits 8:0 the last selection. A probe of a local ID at or above ``DESTS_PER_SLICE`` reads 0 in ``PROBE_LOW``, ``PROBE_HIGH`` and ``PROBE_FLAGS``
    * - 0x00b
      - ``PROBE_LOW``
      - RO
