@@ -742,7 +742,8 @@ candidate, picks round-robin among the VCs that have a candidate and a credit,
 takes that credit and registers the grant, all in that cycle. A credit return
 and a grant on one VC in one cycle leave the count unchanged. A counter at 0
 allows no grant in the cycle in which a return arrives, and allows one in the
-next.
+next, so a return pulse in cycle ``P`` to a counter at 0 gives a grant on
+``grant_valid`` in cycle ``P + 3`` at the earliest.
 
 Load on one slice
 -----------------
