@@ -202,7 +202,9 @@ module ccu_calendar
 
   // insert lanes, one per slice
   for (genvar k = 0; k < SLICES; k++) begin : g_lane
-    ccu_insert_lane u_lane (
+    ccu_insert_lane #(
+      .LANE (k)
+    ) u_lane (
       .core_clk      (core_clk),
       .core_rst_n    (core_rst_n),
       .fresh_valid   (fresh_valid[k]),

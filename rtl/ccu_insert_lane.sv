@@ -2,7 +2,9 @@
 
 module ccu_insert_lane
   import ccu_pkg::*;
-(
+#(
+  parameter int LANE = 0
+) (
   input  logic               core_clk,
   input  logic               core_rst_n,
   input  logic               fresh_valid,
@@ -59,19 +61,21 @@ module ccu_insert_lane
   logic [1:0]         empty;
   logic [SLOT_W-1:0]  flight_offset;
 
-  // An entry goes no nearer than the slot after the one that the drain may
-  // read this cycle. The far limit counts from the present pointer, so it
-  // holds even when a planned drain does not take place.
-  assign nearest = drain_pointer + SLOT_W'(drain_plan) + 1'b1;
+  // An entry goes no nearer than LANE slots past the slot after the one that
+  // the drain may read this cycle. The lanes' nearest slots then lie in four
+  // different banks, so entries that are already due do not queue on one
+  // bank. The far limit counts from the present pointer, so it holds even
+  // when a planned drain does not take place.
+  assign nearest = drain_pointer + SLOT_W'(drain_plan) + SLOT_W'(LANE + 1);
 
-  function automatic logic too_near(logic [SLOT_W-1:0] offset, logic plan);
-    return plan ? ($signed(offset) < 2) : ($signed(offset) < 1);
+  function automatic logic too_near(logic [SLOT_W-1:0] offset, logic plan, int margin);
+    return plan ? ($signed(offset) < margin + 1) : ($signed(offset) < margin);
   endfunction
 
   assign fresh_offset = fresh_slot - drain_pointer;
 
   always_comb begin
-    if (too_near(fresh_offset, drain_plan)) begin
+    if (too_near(fresh_offset, drain_plan, LANE + 1)) begin
       placed_slot = nearest;
     end else if ($signed(fresh_offset) > FARTHEST) begin
       placed_slot = drain_pointer + SLOT_W'(MAX_OFFSET);
@@ -106,7 +110,7 @@ module ccu_insert_lane
     from_fresh    = (asking == '0) && !spilling;
     target        = empty[0] ? 2'b01 : 2'b10;
     asked_slot    = entry[asking[1]].slot[WHEEL_W-1:0];
-    overtaken     = too_near(held_offset[asking[1]], drain_plan);
+    overtaken     = too_near(held_offset[asking[1]], drain_plan, 1);
     if (spilling) begin
       request_slot = entry[in_flight[1]].slot[WHEEL_W-1:0] + 1'b1;
     end else if (from_fresh) begin
