@@ -18,7 +18,10 @@ module ccu_drain_groups
   output logic [SLICES-1:0][2:0]          drain_count
 );
 
-  localparam int COUNT_LSB = SLOT_ENTRIES * DEST_W;
+  localparam int COUNT_LSB    = SLOT_ENTRIES * DEST_W;
+  localparam int QUEUE_DEPTH  = 4;
+  localparam int QUEUE_W      = $clog2(QUEUE_DEPTH);
+  localparam int QUEUE_FILL_W = QUEUE_W + 1;
 
   logic                                 held;
   logic                                 word_clk;
@@ -30,11 +33,14 @@ module ccu_drain_groups
   logic [SLOT_ENTRIES-1:0][2:0]         copies;
   logic [SLOT_ENTRIES-1:0]              live;
   logic [SLOT_ENTRIES-1:0]              issued;
-  logic [SLICES-1:0]                    lane_free;
-  logic [SLICES-1:0]                    issue;
-  logic [SLICES-1:0][LOCAL_W-1:0]       issue_local;
-  logic [SLICES-1:0][2:0]               issue_count;
   logic                                 done;
+
+  logic [SLICES-1:0][QUEUE_DEPTH-1:0][LOCAL_W+2:0] queue;
+  logic [SLICES-1:0][QUEUE_W-1:0]                  queue_read;
+  logic [SLICES-1:0][QUEUE_W-1:0]                  queue_write;
+  logic [SLICES-1:0][QUEUE_FILL_W-1:0]             queue_fill;
+  logic [SLICES-1:0][QUEUE_FILL_W-1:0]             pushes;
+  logic [SLOT_ENTRIES-1:0][QUEUE_FILL_W-1:0]       rank;
 
   // held slot word
   ccu_clock_gate u_word_gate (
@@ -72,22 +78,20 @@ module ccu_drain_groups
     live = waiting & leading;
   end
 
-  // Issue the first waiting group of each slice whose lane register is free
-  assign lane_free = ~drain_valid | drain_taken;
-
+  // Queue each waiting group for its slice while the queue has room. The
+  // word then leaves in one cycle unless a queue fills, so one slice's busy
+  // table lane does not hold back the drain for the other slices.
   always_comb begin
-    issued      = '0;
-    issue       = '0;
-    issue_local = '0;
-    issue_count = '0;
-    for (int s = 0; s < SLICES; s++) begin
-      for (int j = 0; j < SLOT_ENTRIES; j++) begin
-        if (lane_free[s] && !issue[s] && live[j] && (held_dest[j][DEST_W-1:LOCAL_W] == 2'(s))) begin
-          issue[s]       = 1'b1;
-          issued[j]      = 1'b1;
-          issue_local[s] = held_dest[j][LOCAL_W-1:0];
-          issue_count[s] = copies[j];
-        end
+    issued = '0;
+    pushes = '0;
+    rank   = '0;
+    for (int j = 0; j < SLOT_ENTRIES; j++) begin
+      logic [1:0] slice;
+      slice   = held_dest[j][DEST_W-1:LOCAL_W];
+      rank[j] = pushes[slice];
+      if (live[j] && (QUEUE_FILL_W'(QUEUE_DEPTH) - queue_fill[slice] > pushes[slice])) begin
+        issued[j]     = 1'b1;
+        pushes[slice] = pushes[slice] + 1'b1;
       end
     end
   end
@@ -110,22 +114,58 @@ module ccu_drain_groups
     end
   end
 
-  // Hold each lane register until the table takes it
+  // Slice queues; the head is the slice's drained group for the table
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      drain_valid <= '0;
+      queue_read  <= '0;
+      queue_write <= '0;
+      queue_fill  <= '0;
     end else begin
-      drain_valid <= issue | (drain_valid & ~drain_taken);
+      for (int s = 0; s < SLICES; s++) begin
+        queue_read[s]  <= queue_read[s] + QUEUE_W'(drain_taken[s]);
+        queue_write[s] <= queue_write[s] + QUEUE_W'(pushes[s]);
+        queue_fill[s]  <= queue_fill[s] + pushes[s] - QUEUE_FILL_W'(drain_taken[s]);
+      end
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int s = 0; s < SLICES; s++) begin
-      if (issue[s]) begin
-        drain_local[s] <= issue_local[s];
-        drain_count[s] <= issue_count[s];
+  for (genvar s = 0; s < SLICES; s++) begin : g_queue
+    for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_place
+      logic                 place_write;
+      logic [LOCAL_W+2:0]   place_data;
+      logic                 place_clk;
+      logic [LOCAL_W+2:0]   stored;
+
+      // Pick the group that lands in this place
+      always_comb begin
+        place_write = 1'b0;
+        place_data  = '0;
+        for (int j = 0; j < SLOT_ENTRIES; j++) begin
+          if (issued[j] && (held_dest[j][DEST_W-1:LOCAL_W] == 2'(s))
+              && (QUEUE_W'(queue_write[s] + rank[j][QUEUE_W-1:0]) == QUEUE_W'(q))) begin
+            place_write = 1'b1;
+            place_data  = {copies[j], held_dest[j][LOCAL_W-1:0]};
+          end
+        end
       end
+
+      ccu_clock_gate u_gate (
+        .clk       (core_clk),
+        .enable    (place_write),
+        .scan_en   (scan_en),
+        .test_mode (test_mode),
+        .gated_clk (place_clk)
+      );
+
+      always_ff @(posedge place_clk) begin
+        stored <= place_data;
+      end
+
+      assign queue[s][q] = stored;
     end
+
+    assign drain_valid[s]                    = (queue_fill[s] != '0);
+    assign {drain_count[s], drain_local[s]} = queue[s][queue_read[s]];
   end
 
 endmodule

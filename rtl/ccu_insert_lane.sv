@@ -68,14 +68,14 @@ module ccu_insert_lane
   // when a planned drain does not take place.
   assign nearest = drain_pointer + SLOT_W'(drain_plan) + SLOT_W'(LANE + 1);
 
-  function automatic logic too_near(logic [SLOT_W-1:0] offset, logic plan, int margin);
-    return plan ? ($signed(offset) < margin + 1) : ($signed(offset) < margin);
+  function automatic logic too_near(logic [SLOT_W-1:0] offset, logic plan, logic [SLOT_W-1:0] margin);
+    return $signed(offset) < $signed(margin + SLOT_W'(plan));
   endfunction
 
   assign fresh_offset = fresh_slot - drain_pointer;
 
   always_comb begin
-    if (too_near(fresh_offset, drain_plan, LANE + 1)) begin
+    if (too_near(fresh_offset, drain_plan, SLOT_W'(LANE + 1))) begin
       placed_slot = nearest;
     end else if ($signed(fresh_offset) > FARTHEST) begin
       placed_slot = drain_pointer + SLOT_W'(MAX_OFFSET);
@@ -110,7 +110,7 @@ module ccu_insert_lane
     from_fresh    = (asking == '0) && !spilling;
     target        = empty[0] ? 2'b01 : 2'b10;
     asked_slot    = entry[asking[1]].slot[WHEEL_W-1:0];
-    overtaken     = too_near(held_offset[asking[1]], drain_plan, 1);
+    overtaken     = too_near(held_offset[asking[1]], drain_plan, SLOT_W'(1));
     if (spilling) begin
       request_slot = entry[in_flight[1]].slot[WHEEL_W-1:0] + 1'b1;
     end else if (from_fresh) begin
