@@ -164,6 +164,88 @@
     final_checks(audit);
   endtask
 
+  // Light mix: few marks, paced destinations and small windows
+
+  task automatic test_light_load();
+    int     dests[$];
+    int     rates[$];
+    int     limits[$];
+    int     audit[$];
+    int     paced[4];
+    longint grants_before;
+    longint marks_before;
+    longint acks_before;
+    longint measure_from;
+    longint offered_marks;
+    longint offered_acks;
+    realtime start_ns;
+    paced = '{128, 256, 512, 1024};
+
+    power_on(2.5);
+    model.record_latency_max = 64;
+    model.notice_latency_max = 64;
+    for (int s = 0; s < SLICES; s++) begin
+      automatic int slice = s;
+      config_jobs++;
+      fork
+        begin
+          configure_slice(slice, 16, 11, 1023);
+          config_jobs--;
+        end
+      join_none
+    end
+    wait (config_jobs == 0);
+
+    // line-rate destinations first, then the paced and small windows
+    for (int group = 0; group < 3; group++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int k = 0; k < 32; k++) begin
+          int rate;
+          int limit;
+          int kind;
+          rate  = (k % 4 == 3) ? paced[(k / 4) % 4] : 4095;
+          limit = (k % 8 == 5) ? 1024 : 65536;
+          kind  = (k % 4 == 3) ? 2 : ((k % 8 == 5) ? 1 : 0);
+          if (kind != group) continue;
+          dests.push_back(dest_of(s, k));
+          rates.push_back(rate);
+          limits.push_back(limit);
+          if (kind != 0 || k < 2) audit.push_back(dest_of(s, k));
+        end
+      end
+    end
+    note($sformatf("enabling %0d destinations", dests.size()));
+    enable_list(dests, rates, limits);
+    use_generator(dests);
+    start_grants();
+    traffic_on(16, 48);
+    generator_ce_permille = 125;
+
+    // warm-up, then the measurement window
+    wait_cycles(800);
+    grants_before = grant_total;
+    marks_before  = mark_total;
+    acks_before   = ack_total;
+    offered_marks = mark_offered;
+    offered_acks  = ack_offered;
+    measure_from  = cycle;
+    start_ns      = $realtime;
+    wait_cycles(2000);
+    note($sformatf("measured cycles %0d to %0d: %0d grants, %0d marks, %0d acknowledgments", measure_from, cycle,
+                   grant_total - grants_before, mark_total - marks_before, ack_total - acks_before));
+    note($sformatf("a mark was offered in %0d cycles and an acknowledgment in %0d cycles of the 2000",
+                   mark_offered - offered_marks, ack_offered - offered_acks));
+    $display("FIGURE light_grant_permille %0d", (grant_total - grants_before) * 1000 / 2000);
+    $display("FIGURE light_mark_permille %0d", (mark_total - marks_before) * 1000 / 2000);
+    $display("FIGURE light_ack_permille %0d", (ack_total - acks_before) * 1000 / 2000);
+    note($sformatf("measured from %0d ns to %0d ns", longint'(start_ns), longint'($realtime)));
+    note($sformatf("%0d grants were made with the window at or over its limit", model.overrun_grants));
+
+    quiesce();
+    note($sformatf("auditing %0d destinations", audit.size()));
+    final_checks(audit);
+  endtask
+
   // Latency bounds
 
   task automatic measure_grant_latency(input int dest, input longint at, inout longint worst);

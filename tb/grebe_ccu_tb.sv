@@ -1365,7 +1365,7 @@ module grebe_ccu_tb;
     note($sformatf("run %s", test_name));
     foreach (test_list[i])
       if (!(test_list[i] inside {"workload", "latency", "core_reset", "ring_reset", "one_slice", "collisions", "window",
-                                 "credits", "ring", "slot_cycles", "records", "bursts", "status"}))
+                                 "credits", "ring", "slot_cycles", "records", "bursts", "status", "light_load"}))
         abort_run($sformatf("unknown test %s", test_list[i]));
   end
 
@@ -1382,5 +1382,6 @@ module grebe_ccu_tb;
   initial begin #2; forever begin wait_turn("records");     test_records(); next_test(); end end
   initial begin #2; forever begin wait_turn("bursts");      test_bursts(); next_test(); end end
   initial begin #2; forever begin wait_turn("status");      test_status(); next_test(); end end
+  initial begin #2; forever begin wait_turn("light_load");  test_light_load(); next_test(); end end
 
 endmodule
