@@ -183,6 +183,13 @@ package ccu_ref_pkg;
     longint unsettled_until[DESTS];
     int     reschedules[DESTS];
 
+    // applied records by what they did to the gap, over every outcome held;
+    // unknown counts marked records whose rate the model has lost
+    longint records_grown;
+    longint records_maybe_grown;
+    longint records_flat;
+    longint records_unknown;
+
     // window word
     bit     window_known[DESTS];
     longint inflight[DESTS];
@@ -211,6 +218,10 @@ package ccu_ref_pkg;
       notice_latency_max = 32;
       pace_tolerance     = 0;
       drain_to_grant     = DRAIN_TO_GRANT;
+      records_grown       = 0;
+      records_maybe_grown = 0;
+      records_flat        = 0;
+      records_unknown     = 0;
       reset(0);
     endfunction
 
@@ -550,6 +561,15 @@ package ccu_ref_pkg;
             add_candidate(new_count, new_rate, new_last, overflow, candidate_rate[dest][i], candidate_last[dest][i]);
       end else begin
         overflow = 1;
+      end
+
+      // count the record by its gap change; without ce the rate never falls
+      if (!maybe) begin
+        if (!ce) records_flat++;
+        else if (overflow) records_unknown++;
+        else if (any_up && !any_flat) records_grown++;
+        else if (any_up) records_maybe_grown++;
+        else records_flat++;
       end
 
       previous_gap_low[dest]   = old_gap_low;

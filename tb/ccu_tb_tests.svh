@@ -83,21 +83,66 @@
 
   // Sustained workload
 
-  task automatic test_workload();
-    int     dests[$];
-    int     rates[$];
-    int     limits[$];
-    int     audit[$];
-    int     paced[4];
-    longint grants_before;
-    longint marks_before;
-    longint acks_before;
-    longint measure_from;
-    longint offered_marks;
-    longint offered_acks;
-    realtime start_ns;
-    paced = '{128, 256, 512, 1024};
+  localparam int WORKLOAD_WARMUP  = 3000;
+  localparam int WORKLOAD_MEASURE = 10000;
+  localparam int WORKLOAD_WINDOW  = 1000;
+  localparam int WORKLOAD_DESTS   = 32;
 
+  // Fewest transfers in any window of consecutive cycles, and where it starts
+  function automatic void worst_window(input byte counts[$], input int width, output int worst, output int at);
+    int sum;
+    sum = 0;
+    for (int i = 0; i < width; i++) sum += counts[i];
+    worst = sum;
+    at    = 0;
+    for (int i = width; i < counts.size(); i++) begin
+      sum += counts[i] - counts[i - width];
+      if (sum < worst) begin
+        worst = sum;
+        at    = i - width + 1;
+      end
+    end
+  endfunction
+
+  function automatic string per_thousand(longint count, int cycles);
+    return $sformatf("%0.1f", real'(count) * real'(WORKLOAD_WINDOW) / real'(cycles));
+  endfunction
+
+  task automatic test_workload();
+    int      dests[$];
+    int      rates[$];
+    int      limits[$];
+    int      audit[$];
+    int      on_channel[SLICES][VCS];
+    byte     grants_in[$];
+    byte     marks_in[$];
+    byte     acks_in[$];
+    longint  grants_before;
+    longint  marks_before;
+    longint  acks_before;
+    longint  offered_marks;
+    longint  offered_acks;
+    longint  grown_before;
+    longint  maybe_before;
+    longint  flat_before;
+    longint  unknown_before;
+    longint  grown;
+    longint  maybe;
+    longint  flat;
+    longint  unknown;
+    longint  applied;
+    longint  marked_before;
+    longint  measure_from;
+    realtime start_ns;
+    int      worst_grants;
+    int      worst_marks;
+    int      worst_acks;
+    int      grants_at;
+    int      marks_at;
+    int      acks_at;
+    int      delay_target;
+
+    delay_target = 1000;
     power_on(2.5);
     model.record_latency_max = 64;
     model.notice_latency_max = 64;
@@ -106,57 +151,134 @@
       config_jobs++;
       fork
         begin
-          configure_slice(slice, 16, 11, 1023);
+          configure_slice(slice, 200, 4, delay_target);
           config_jobs--;
         end
       join_none
     end
     wait (config_jobs == 0);
+    for (int v = 0; v < VCS; v++) set_init_credit(v, 64);
 
-    // line-rate destinations first, then the paced and small windows
-    for (int group = 0; group < 3; group++) begin
-      for (int s = 0; s < SLICES; s++) begin
-        for (int k = 0; k < 32; k++) begin
-          int rate;
-          int limit;
-          int kind;
-          rate  = (k % 4 == 3) ? paced[(k / 4) % 4] : 4095;
-          limit = (k % 8 == 5) ? 1024 : 65536;
-          kind  = (k % 4 == 3) ? 2 : ((k % 8 == 5) ? 1 : 0);
-          if (kind != group) continue;
-          dests.push_back(dest_of(s, k));
-          rates.push_back(rate);
-          limits.push_back(limit);
-          if (kind != 0 || k < 2) audit.push_back(dest_of(s, k));
-        end
+    // pick 32 destinations a slice, 4 on each VC
+    for (int s = 0; s < SLICES; s++) begin
+      for (int v = 0; v < VCS; v++) on_channel[s][v] = 0;
+      for (int k = 0; k < WORKLOAD_DESTS; k++) begin
+        dests.push_back(dest_of(s, k));
+        rates.push_back(4095);
+        limits.push_back(65536);
+        on_channel[s][dest_of(s, k) & 7]++;
+        if (k < 4) audit.push_back(dest_of(s, k));
       end
+      for (int v = 0; v < VCS; v++)
+        if (on_channel[s][v] != WORKLOAD_DESTS / VCS)
+          bench_fail($sformatf("slice %0d has %0d workload destinations on VC %0d, expected %0d", s, on_channel[s][v], v,
+                               WORKLOAD_DESTS / VCS));
     end
     note($sformatf("enabling %0d destinations", dests.size()));
     enable_list(dests, rates, limits);
     use_generator(dests);
     start_grants();
-    traffic_on(16, 48);
-    generator_ce_permille = 125;
 
-    // warm-up, then the measurement window
-    wait_cycles(800);
-    grants_before = grant_total;
-    marks_before  = mark_total;
-    acks_before   = ack_total;
-    offered_marks = mark_offered;
-    offered_acks  = ack_offered;
-    measure_from  = cycle;
-    start_ns      = $realtime;
-    wait_cycles(2000);
-    note($sformatf("measured cycles %0d to %0d: %0d grants, %0d marks, %0d acknowledgments", measure_from, cycle,
-                   grant_total - grants_before, mark_total - marks_before, ack_total - acks_before));
-    note($sformatf("a mark was offered in %0d cycles and an acknowledgment in %0d cycles of the 2000",
-                   mark_offered - offered_marks, ack_offered - offered_acks));
-    $display("FIGURE grant_permille %0d", (grant_total - grants_before) * 1000 / 2000);
-    $display("FIGURE mark_permille %0d", (mark_total - marks_before) * 1000 / 2000);
-    $display("FIGURE ack_permille %0d", (ack_total - acks_before) * 1000 / 2000);
+    // A mark every cycle, slices in turn, half of them with ce set and every
+    // sample below the delay target. Acknowledgments take up to 512 granted
+    // bytes, and credits come back 6 to 14 cycles after their grants.
+    generator_ce_permille = 500;
+    generator_sample_max  = 16 * delay_target - 1;
+    ack_bytes_max         = 512;
+    traffic_on(6, 14);
+
+    // warm up from the start
+    wait_until_cycle(start_cycle + WORKLOAD_WARMUP);
+    note($sformatf("warm-up of %0d cycles done, measuring %0d cycles", WORKLOAD_WARMUP, WORKLOAD_MEASURE));
+
+    // count every cycle of the measured interval
+    grants_before  = grant_total;
+    marks_before   = mark_total;
+    acks_before    = ack_total;
+    offered_marks  = mark_offered;
+    offered_acks   = ack_offered;
+    grown_before   = model.records_grown;
+    maybe_before   = model.records_maybe_grown;
+    flat_before    = model.records_flat;
+    unknown_before = model.records_unknown;
+    marked_before  = marked_total;
+    measure_from   = cycle + 1;
+    start_ns       = $realtime;
+    for (int i = 0; i < WORKLOAD_MEASURE; i++) begin
+      longint grants_then;
+      longint marks_then;
+      longint acks_then;
+      grants_then = grant_total;
+      marks_then  = mark_total;
+      acks_then   = ack_total;
+      @(core_tick);
+      grants_in.push_back(byte'(grant_total - grants_then));
+      marks_in.push_back(byte'(mark_total - marks_then));
+      acks_in.push_back(byte'(ack_total - acks_then));
+      if ((i + 1) % WORKLOAD_WINDOW == 0) begin
+        int grants_block;
+        int marks_block;
+        int acks_block;
+        grants_block = 0;
+        marks_block  = 0;
+        acks_block   = 0;
+        for (int k = i + 1 - WORKLOAD_WINDOW; k <= i; k++) begin
+          grants_block += grants_in[k];
+          marks_block  += marks_in[k];
+          acks_block   += acks_in[k];
+        end
+        note($sformatf("cycles %0d to %0d: %0d grants, %0d marks, %0d acknowledgments", cycle + 1 - WORKLOAD_WINDOW,
+                       cycle, grants_block, marks_block, acks_block));
+      end
+    end
+    grown   = model.records_grown - grown_before;
+    maybe   = model.records_maybe_grown - maybe_before;
+    flat    = model.records_flat - flat_before;
+    unknown = model.records_unknown - unknown_before;
+
+    // worst window of each stream, sliding by one cycle
+    worst_window(grants_in, WORKLOAD_WINDOW, worst_grants, grants_at);
+    worst_window(marks_in, WORKLOAD_WINDOW, worst_marks, marks_at);
+    worst_window(acks_in, WORKLOAD_WINDOW, worst_acks, acks_at);
+    note($sformatf("measured cycles %0d to %0d (%0d to %0d after the start): %0d grants, %0d marks, %0d acknowledgments",
+                   measure_from, cycle, measure_from - start_cycle, cycle - start_cycle, grant_total - grants_before,
+                   mark_total - marks_before, ack_total - acks_before));
+    note($sformatf("mark_valid was high in %0d and ack_valid in %0d of the %0d cycles", mark_offered - offered_marks,
+                   ack_offered - offered_acks, WORKLOAD_MEASURE));
+    note($sformatf("average per %0d cycles: %s grants, %s marks, %s acknowledgments", WORKLOAD_WINDOW,
+                   per_thousand(grant_total - grants_before, WORKLOAD_MEASURE),
+                   per_thousand(mark_total - marks_before, WORKLOAD_MEASURE),
+                   per_thousand(ack_total - acks_before, WORKLOAD_MEASURE)));
+    note($sformatf("worst %0d-cycle window: %0d grants from cycle %0d, %0d marks from cycle %0d, %0d acknowledgments from cycle %0d",
+                   WORKLOAD_WINDOW, worst_grants, measure_from + grants_at, worst_marks, measure_from + marks_at,
+                   worst_acks, measure_from + acks_at));
+
+    // A record sends a reschedule when its gap grows, which the model follows
+    // from the rate arithmetic. A record for which the model holds several
+    // outcomes, or has lost the rate, counts only in the upper bound.
+    applied = grown + maybe + flat + unknown;
+    note($sformatf("%0d records applied in the measured cycles, %0d of them with ce set", applied,
+                   marked_total - marked_before));
+    note($sformatf("the gap grew after %0d records, may have grown after %0d, and after %0d marked records the model holds no rate",
+                   grown, maybe, unknown));
+    if (applied > 0)
+      note($sformatf("reschedules per mark %0.3f to %0.3f", real'(grown) / real'(applied),
+                     real'(grown + maybe + unknown) / real'(applied)));
+
+    $display("FIGURE grant_permille %0d", worst_grants);
+    $display("FIGURE mark_permille %0d", worst_marks);
+    $display("FIGURE ack_permille %0d", worst_acks);
     $display("FIGURE measure_start_ns %0d", longint'(start_ns));
     $display("FIGURE measure_end_ns %0d", longint'($realtime));
+    if (worst_grants < WORKLOAD_WINDOW)
+      bench_fail($sformatf("%0d grants in the worst %0d-cycle window, from cycle %0d", worst_grants, WORKLOAD_WINDOW,
+                           measure_from + grants_at));
+    if (worst_marks < WORKLOAD_WINDOW)
+      bench_fail($sformatf("%0d marks in the worst %0d-cycle window, from cycle %0d", worst_marks, WORKLOAD_WINDOW,
+                           measure_from + marks_at));
+    if (worst_acks < WORKLOAD_WINDOW)
+      bench_fail($sformatf("%0d acknowledgments in the worst %0d-cycle window, from cycle %0d", worst_acks,
+                           WORKLOAD_WINDOW, measure_from + acks_at));
     note($sformatf("%0d grants were made with the window at or over its limit", model.overrun_grants));
 
     quiesce();

@@ -202,17 +202,20 @@ module grebe_ccu_tb;
   int         generator_index[SLICES];
   int         generator_ce_permille;
   int         generator_slice_mask;
+  int         generator_sample_max;
 
   // acknowledgment generator
   bit         ack_generator_on;
   bit         ack_auto;
   int         ack_age;
+  int         ack_bytes_max;
   ack_debt_t  ack_debts[SLICES][$];
   int         ack_debt_slice;
 
   // throughput counters
   longint     grant_total;
   longint     mark_total;
+  longint     marked_total;
   longint     ack_total;
   longint     mark_offered;
   longint     ack_offered;
@@ -334,6 +337,7 @@ module grebe_ccu_tb;
     ack_debt_slice      = 0;
     grant_total         = 0;
     mark_total          = 0;
+    marked_total        = 0;
     ack_total           = 0;
     mark_offered        = 0;
     ack_offered         = 0;
@@ -387,9 +391,11 @@ module grebe_ccu_tb;
     mark_generator_on        = 0;
     generator_ce_permille    = 125;
     generator_slice_mask     = 4'hf;
+    generator_sample_max     = -1;
     ack_generator_on         = 0;
     ack_auto                 = 0;
     ack_age                  = 40;
+    ack_bytes_max            = 0;
     packer_hold              = 0;
     packer_latency_min       = 16;
     packer_latency_max       = 48;
@@ -688,6 +694,7 @@ module grebe_ccu_tb;
 
   function void mark_transfer(mark_item_t item, longint number);
     mark_total++;
+    if (item.ce) marked_total++;
     if (item.dest == trace_dest)
       note($sformatf("trace: mark 0x%03x number %0d ce %0d sample %0d", item.dest, number, item.ce,
                      (item.rx_ts - item.tx_ts) & 'hffffff));
@@ -734,12 +741,16 @@ module grebe_ccu_tb;
     item.dest = generator_dests[slice][generator_index[slice]];
     generator_index[slice] = (generator_index[slice] + 1) % generator_dests[slice].size();
     item.tx_ts = int'($urandom & 'hffffff);
-    case ($urandom_range(3, 0))
-      0: sample = $urandom_range(2000, 0);
-      1: sample = $urandom_range(16383, 0);
-      2: sample = $urandom_range(20000, 15000);
-      default: sample = int'($urandom & 'hffffff);
-    endcase
+    if (generator_sample_max >= 0) begin
+      sample = $urandom_range(generator_sample_max, 0);
+    end else begin
+      case ($urandom_range(3, 0))
+        0: sample = $urandom_range(2000, 0);
+        1: sample = $urandom_range(16383, 0);
+        2: sample = $urandom_range(20000, 15000);
+        default: sample = int'($urandom & 'hffffff);
+      endcase
+    end
     item.rx_ts    = (item.tx_ts + sample) & 'hffffff;
     item.ce       = ($urandom_range(999, 0) < generator_ce_permille);
     item.tracked  = 1;
@@ -772,13 +783,17 @@ module grebe_ccu_tb;
           ack_debt_slice = (ack_debt_slice + 1) % SLICES;
           if (ack_debts[s].size() > 0 && ack_debts[s][0].granted + ack_age <= cycle) begin
             ack_current.dest       = ack_debts[s][0].dest;
-            ack_current.bytes      = (ack_debts[s][0].remaining == FLIT_BYTES) ? $urandom_range(FLIT_BYTES - 1, 1)
-                                                                              : ack_debts[s][0].remaining;
             ack_current.tracked    = 1;
             ack_current.not_before = 0;
             ack_current.id         = ack_next_id++;
-            ack_debts[s][0].remaining -= ack_current.bytes;
-            if (ack_debts[s][0].remaining == 0) void'(ack_debts[s].pop_front());
+            if (ack_bytes_max > 0) begin
+              ack_current.bytes = take_debts(s);
+            end else begin
+              ack_current.bytes = (ack_debts[s][0].remaining == FLIT_BYTES) ? $urandom_range(FLIT_BYTES - 1, 1)
+                                                                           : ack_debts[s][0].remaining;
+              ack_debts[s][0].remaining -= ack_current.bytes;
+              if (ack_debts[s][0].remaining == 0) void'(ack_debts[s].pop_front());
+            end
             ack_busy = 1;
           end
         end
@@ -786,6 +801,36 @@ module grebe_ccu_tb;
     end
     drive_ack_valid = ack_busy;
     drive_ack_data  = ack_busy ? encode_ack(ack_current) : {$urandom, $urandom};
+  endfunction
+
+  // Acknowledge up to ack_bytes_max bytes of the destination at the head of
+  // a slice's debts, taken from its aged grants in grant order
+  function int take_debts(int slice);
+    int dest;
+    int owed;
+    int bytes;
+    int left;
+    int part;
+    dest = ack_debts[slice][0].dest;
+    owed = 0;
+    foreach (ack_debts[slice][i]) begin
+      if (owed >= ack_bytes_max) break;
+      if (ack_debts[slice][i].dest == dest && ack_debts[slice][i].granted + ack_age <= cycle)
+        owed += ack_debts[slice][i].remaining;
+    end
+    bytes = $urandom_range((owed < ack_bytes_max) ? owed : ack_bytes_max, 1);
+    left  = bytes;
+    for (int i = 0; i < ack_debts[slice].size() && left > 0; i++) begin
+      if (ack_debts[slice][i].dest != dest || ack_debts[slice][i].granted + ack_age > cycle) continue;
+      part = (left < ack_debts[slice][i].remaining) ? left : ack_debts[slice][i].remaining;
+      ack_debts[slice][i].remaining -= part;
+      left -= part;
+      if (ack_debts[slice][i].remaining == 0) begin
+        ack_debts[slice].delete(i);
+        i--;
+      end
+    end
+    return bytes;
   endfunction
 
   function void ack_transfer(ack_item_t item, longint number);
