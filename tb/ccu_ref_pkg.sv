@@ -190,6 +190,16 @@ package ccu_ref_pkg;
     longint records_flat;
     longint records_unknown;
 
+    // rate state as if every record reached the rate pipeline at the
+    // shortest latency, and how often a probe found it
+    int     nominal_rate[DESTS];
+    int     nominal_last[DESTS];
+    int     nominal_alpha[DESTS];
+    int     nominal_rtt[DESTS];
+    longint nominal_grown;
+    longint nominal_probed;
+    longint nominal_matched;
+
     // window word
     bit     window_known[DESTS];
     longint inflight[DESTS];
@@ -222,6 +232,9 @@ package ccu_ref_pkg;
       records_maybe_grown = 0;
       records_flat        = 0;
       records_unknown     = 0;
+      nominal_grown       = 0;
+      nominal_probed      = 0;
+      nominal_matched     = 0;
       reset(0);
     endfunction
 
@@ -431,6 +444,10 @@ package ccu_ref_pkg;
           end
           if (!offset_known) candidate_count[dest] = 0;
           ewma_known[dest]         = 1;
+          nominal_rate[dest]       = (rate_register < RATE_MIN) ? RATE_MIN : rate_register;
+          nominal_last[dest]       = period_of(dest >> 8, last);
+          nominal_alpha[dest]      = 0;
+          nominal_rtt[dest]        = 0;
           alpha[dest]              = 0;
           rtt[dest]                = 0;
           ewma_extra[dest]         = 0;
@@ -570,6 +587,7 @@ package ccu_ref_pkg;
         else if (any_up && !any_flat) records_grown++;
         else if (any_up) records_maybe_grown++;
         else records_flat++;
+        nominal_record(dest, rx_ts, tx_ts, ce, cycle);
       end
 
       previous_gap_low[dest]   = old_gap_low;
@@ -631,6 +649,25 @@ package ccu_ref_pkg;
           departure_high[dest] = max2(departure_high[dest], old_high);
         end
       end
+    endfunction
+
+    // Period that an operation entering the rate pipeline in the cycle after
+    // the given one sees, through the slice's copy of the slot count
+    function int period_of(int slice, longint cycle);
+      return int'((positive_mod(slot_at(cycle) + offset_low, 65536) >> period_shift[slice]) & 31);
+    endfunction
+
+    function void nominal_record(int dest, int rx_ts, int tx_ts, bit ce, longint cycle);
+      int slice;
+      int value;
+      slice = dest >> 8;
+      nominal_alpha[dest] = alpha_next(nominal_alpha[dest], ce);
+      nominal_rtt[dest]   = rtt_next(nominal_rtt[dest], rx_ts, tx_ts);
+      value = rate_next(nominal_rate[dest], nominal_last[dest], nominal_rtt[dest], nominal_alpha[dest], ce,
+                        period_of(slice, cycle + record_latency_min - 1), ai_step[slice], delay_target[slice]);
+      if (gap_of(value) > gap_of(nominal_rate[dest])) nominal_grown++;
+      nominal_rate[dest] = value;
+      nominal_last[dest] = period_of(slice, cycle + record_latency_min - 1);
     endfunction
 
     function void add_choice(ref int alphas[$], ref int rtts[$], input int alpha_value, input int rtt_value);
@@ -926,6 +963,12 @@ package ccu_ref_pkg;
       candidate_count[dest]   = 1;
       candidate_rate[dest][0] = rate_read;
       candidate_last[dest][0] = last_read;
+      nominal_probed++;
+      if (nominal_rate[dest] == rate_read && nominal_last[dest] == last_read) nominal_matched++;
+      nominal_rate[dest]  = rate_read;
+      nominal_last[dest]  = last_read;
+      nominal_alpha[dest] = alpha_read;
+      nominal_rtt[dest]   = rtt_read;
 
       // departure, within the model's range shifted by the slot count offset
       if (departure_known[dest] && offset_known) begin

@@ -131,6 +131,10 @@
     longint  flat;
     longint  unknown;
     longint  applied;
+    longint  nominal_before;
+    longint  nominal;
+    longint  probed_before;
+    longint  matched_before;
     longint  marked_before;
     longint  measure_from;
     realtime start_ns;
@@ -201,6 +205,7 @@
     maybe_before   = model.records_maybe_grown;
     flat_before    = model.records_flat;
     unknown_before = model.records_unknown;
+    nominal_before = model.nominal_grown;
     marked_before  = marked_total;
     measure_from   = cycle + 1;
     start_ns       = $realtime;
@@ -235,6 +240,7 @@
     maybe   = model.records_maybe_grown - maybe_before;
     flat    = model.records_flat - flat_before;
     unknown = model.records_unknown - unknown_before;
+    nominal = model.nominal_grown - nominal_before;
 
     // worst window of each stream, sliding by one cycle
     worst_window(grants_in, WORKLOAD_WINDOW, worst_grants, grants_at);
@@ -255,15 +261,20 @@
 
     // A record sends a reschedule when its gap grows, which the model follows
     // from the rate arithmetic. A record for which the model holds several
-    // outcomes, or has lost the rate, counts only in the upper bound.
+    // outcomes, or has lost the rate, counts only in the upper bound. The
+    // estimate takes every record at the shortest latency, and the final
+    // probes show how often that matched the design.
     applied = grown + maybe + flat + unknown;
     note($sformatf("%0d records applied in the measured cycles, %0d of them with ce set", applied,
                    marked_total - marked_before));
     note($sformatf("the gap grew after %0d records, may have grown after %0d, and after %0d marked records the model holds no rate",
                    grown, maybe, unknown));
-    if (applied > 0)
+    if (applied > 0) begin
       note($sformatf("reschedules per mark %0.3f to %0.3f", real'(grown) / real'(applied),
                      real'(grown + maybe + unknown) / real'(applied)));
+      note($sformatf("reschedules per mark %0.3f with every record in the rate pipeline %0d cycles after its registration",
+                     real'(nominal) / real'(applied), model.record_latency_min));
+    end
 
     $display("FIGURE grant_permille %0d", worst_grants);
     $display("FIGURE mark_permille %0d", worst_marks);
@@ -283,7 +294,11 @@
 
     quiesce();
     note($sformatf("auditing %0d destinations", audit.size()));
+    probed_before  = model.nominal_probed;
+    matched_before = model.nominal_matched;
     final_checks(audit);
+    note($sformatf("the shortest-latency rate and last increase matched %0d of %0d probed rate words",
+                   model.nominal_matched - matched_before, model.nominal_probed - probed_before));
   endtask
 
   // Light mix: few marks, paced destinations and small windows
