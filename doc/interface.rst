@@ -713,19 +713,31 @@ The calendar has 512 slots of up to five destination IDs. The drain pointer
 except that it waits one cycle when an insert reads the same SRAM bank in that
 cycle.
 
+The entries of a drained slot are grouped by destination, and each slice
+takes its groups from a queue of four, one a cycle through its lane into the
+destination table. A slot's groups that find their slice's queue full wait,
+and the drain reads no further slot while they wait and one more slot is
+already held.
+
 A destination that the drain makes eligible by reading slot ``N`` in cycle
 ``c`` can be granted from cycle ``c + 6``. It is granted in that cycle when
-nothing holds it back: its slice's lane into the destination table is free
-(see "Load on one slice"), its window is open, its VC has a credit, and the
-gate grants no other destination in that cycle. Because the drain reads slot
-``N`` no earlier than the first cycle in which ``T`` is ``N``, no entry is
-granted before the sixth cycle after the start of its slot.
+nothing holds it back: no earlier group waits in its slice's queue, its
+slice's lane into the destination table is free (see "Load on one slice"),
+its window is open, its VC has a credit, and the gate grants no other
+destination in that cycle. Because the drain reads slot ``N`` no earlier than
+the first cycle in which ``T`` is ``N``, no entry is granted before the sixth
+cycle after the start of its slot.
 
-An insert or reschedule for slot ``s`` is written to slot ``N + min(max(s - N,
-1), 511)``, with ``s - N`` as a signed 16-bit value, so it never lands in a
-slot that is being drained or has been drained. A full slot spills the entry
-to the next slot with room, one slot a cycle, never past ``N + 511``. An entry
-that finds no room there waits until the drain frees a slot.
+An insert or reschedule from slice ``k`` (0 to 3) for slot ``s`` is written to
+slot ``N + min(max(s - N, 1 + k), 511)``, with ``s - N`` as a signed 16-bit
+value, so it never lands in a slot that is being drained or has been drained.
+The four slices' nearest slots lie in four different SRAM banks, so entries
+that are already due do not all read and write one bank. An entry for a
+departure that lies in the past, or less than ``1 + k`` slots ahead, is
+therefore granted up to ``k`` slots later than one of slice 0. A full slot
+spills the entry to the next slot with room, one slot a cycle, never past
+``N + 511``. An entry that finds no room there waits until the drain frees a
+slot.
 
 A full grant rate needs ``SLOT_CYCLES`` of at most 2 (see the plan for the
 wheel's capacity). ``SLOT_CYCLES`` 1 is not allowed, because the drain reads

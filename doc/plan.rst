@@ -561,15 +561,14 @@ drained.
      - 1
    * - Insert written
      - at most 2
-   * - Wait for the slot after the drain pointer, drain, pick and grant register
-     - about 3 at ``SLOT_CYCLES`` 2
+   * - Wait for the slice's nearest slot (``1 + k`` slots after the drain pointer for slice ``k``), drain, pick and grant register
+     - about 3 to 9 at ``SLOT_CYCLES`` 2
    * - Total
-     - about 16
+     - about 16 to 22
 
-One destination is therefore granted about once in 16 cycles at most, one
-sixteenth of the line rate. Full grant rate needs at least 16 active
-destinations with open windows, and credits on their channels, at every
-moment. The destination's own pace is at most one flit a slot (a gap of at
+One destination is therefore granted about once in 16 to 22 cycles at most,
+depending on its slice. Full grant rate needs at least 22 active destinations
+with open windows, and credits on their channels, at every moment. The destination's own pace is at most one flit a slot (a gap of at
 least 16 sixteenths), which at ``SLOT_CYCLES`` up to 8 is never the tighter
 limit.
 
@@ -607,8 +606,8 @@ slice needs more than one rate operation a cycle on average.
    * - Messages to the scheduler (inserts and reschedules)
      - about 0.375
      - 0.8 (4 credits over a 5-cycle loop)
-   * - The slice's lane into the scheduler's destination table (messages and drained entries)
-     - about 0.55
+   * - The slice's lane into the scheduler's destination table (messages and drained groups)
+     - about 0.72 (0.36 messages and 0.35 drained groups)
      - 1
 
 The lane is the resource that binds first when load gathers in one slice.
@@ -624,8 +623,12 @@ grant uses their bank, so about three in four cycles carry one. Nothing is
 lost, because a notice is a pending bit and a record waits in its queue and
 then in the top's queue. The rules that the bench checks are stated in the
 interface specification, section "Load on one slice". Under the sustained
-workload the lane of each slice is about half busy, so full rate is not
-affected.
+workload the rule gives ``2 * (g + r) = 2 * (0.25 + 0.125) = 0.75`` for the
+lane of each slice, and the lane is busy in about 72% of cycles in
+``test=workload``, because two entries of one destination in one slot drain as
+one group. A queue of four drained groups for each slice lets a slot's word
+leave the grouping stage while one slice's lane is still busy, so the drain
+keeps pace with the slot count and full rate is not affected.
 
 Calendar wheel capacity
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -721,11 +724,17 @@ Memory port use
    * - 4 in the scheduler, calendar
      - one slot a word, banked by ``slot[1:0]``
      - 1 read and 1 write per bank
-     - about 2 reads and 2 writes over four banks
+     - about 0.49 reads and 0.48 writes per bank, evenly over the four
 
 The calendar's drain reads and clears about 0.5 slots a cycle at
 ``SLOT_CYCLES`` 2, and each insert or reschedule takes one read and one
-write. The clear sweep after a core reset uses every write port for 128
+write. Under the sustained workload almost every entry is already due, so it
+goes to its slice's nearest slot, ``1 + k`` slots after the drain pointer for
+slice ``k``. Those four slots lie in four banks, so the inserts spread over
+the banks instead of queueing on the bank of the slot after the drain. The
+nearest slot of slice 2 shares its bank with the drain's read when a drain is
+planned, so that slice's insert lane loses its bank on about 11% of its reads
+and the others on under 3% (``test=workload``, seeds 1 to 3). The clear sweep after a core reset uses every write port for 128
 cycles. Probes and destination commands use a cycle that the pipelines leave
 free, and complete within 64 cycles.
 
