@@ -713,11 +713,11 @@ The calendar has 512 slots of up to five destination IDs. The drain pointer
 except that it waits one cycle when an insert reads the same SRAM bank in that
 cycle.
 
-The entries of a drained slot are grouped by destination, and each slice
-takes its groups from a queue of four, one a cycle through its lane into the
-destination table. A slot's groups that find their slice's queue full wait,
-and the drain reads no further slot while they wait and one more slot is
-already held.
+The entries of a drained slot are grouped by destination. In each cycle the
+grouping stage passes at most one group of each slice into that slice's queue
+of four, and the slice's lane into the destination table takes the groups
+from the queue in order. The drain reads no further slot while groups of a
+slot still wait for their queues and one more slot is already held.
 
 A destination that the drain makes eligible by reading slot ``N`` in cycle
 ``c`` can be granted from cycle ``c + 6``. It is granted in that cycle when

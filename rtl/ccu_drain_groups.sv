@@ -39,8 +39,9 @@ module ccu_drain_groups
   logic [SLICES-1:0][QUEUE_W-1:0]                  queue_read;
   logic [SLICES-1:0][QUEUE_W-1:0]                  queue_write;
   logic [SLICES-1:0][QUEUE_FILL_W-1:0]             queue_fill;
-  logic [SLICES-1:0][QUEUE_FILL_W-1:0]             pushes;
-  logic [SLOT_ENTRIES-1:0][QUEUE_FILL_W-1:0]       rank;
+  logic [SLICES-1:0]                               issue;
+  logic [SLICES-1:0][LOCAL_W-1:0]                  issue_local;
+  logic [SLICES-1:0][2:0]                          issue_count;
 
   // held slot word
   ccu_clock_gate u_word_gate (
@@ -78,20 +79,23 @@ module ccu_drain_groups
     live = waiting & leading;
   end
 
-  // Queue each waiting group for its slice while the queue has room. The
-  // word then leaves in one cycle unless a queue fills, so one slice's busy
-  // table lane does not hold back the drain for the other slices.
+  // Queue the first waiting group of each slice whose queue has room. A
+  // slot's word then waits only for a full queue, not for a busy table lane,
+  // so one slice's lane does not hold back the drain for the others.
   always_comb begin
-    issued = '0;
-    pushes = '0;
-    rank   = '0;
-    for (int j = 0; j < SLOT_ENTRIES; j++) begin
-      logic [1:0] slice;
-      slice   = held_dest[j][DEST_W-1:LOCAL_W];
-      rank[j] = pushes[slice];
-      if (live[j] && (QUEUE_FILL_W'(QUEUE_DEPTH) - queue_fill[slice] > pushes[slice])) begin
-        issued[j]     = 1'b1;
-        pushes[slice] = pushes[slice] + 1'b1;
+    issued      = '0;
+    issue       = '0;
+    issue_local = '0;
+    issue_count = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int j = 0; j < SLOT_ENTRIES; j++) begin
+        if ((queue_fill[s] != QUEUE_FILL_W'(QUEUE_DEPTH)) && !issue[s] && live[j]
+            && (held_dest[j][DEST_W-1:LOCAL_W] == 2'(s))) begin
+          issue[s]       = 1'b1;
+          issued[j]      = 1'b1;
+          issue_local[s] = held_dest[j][LOCAL_W-1:0];
+          issue_count[s] = copies[j];
+        end
       end
     end
   end
@@ -123,8 +127,8 @@ module ccu_drain_groups
     end else begin
       for (int s = 0; s < SLICES; s++) begin
         queue_read[s]  <= queue_read[s] + QUEUE_W'(drain_taken[s]);
-        queue_write[s] <= queue_write[s] + QUEUE_W'(pushes[s]);
-        queue_fill[s]  <= queue_fill[s] + pushes[s] - QUEUE_FILL_W'(drain_taken[s]);
+        queue_write[s] <= queue_write[s] + QUEUE_W'(issue[s]);
+        queue_fill[s]  <= queue_fill[s] + QUEUE_FILL_W'(issue[s]) - QUEUE_FILL_W'(drain_taken[s]);
       end
     end
   end
@@ -136,18 +140,8 @@ module ccu_drain_groups
       logic                 place_clk;
       logic [LOCAL_W+2:0]   stored;
 
-      // Pick the group that lands in this place
-      always_comb begin
-        place_write = 1'b0;
-        place_data  = '0;
-        for (int j = 0; j < SLOT_ENTRIES; j++) begin
-          if (issued[j] && (held_dest[j][DEST_W-1:LOCAL_W] == 2'(s))
-              && (QUEUE_W'(queue_write[s] + rank[j][QUEUE_W-1:0]) == QUEUE_W'(q))) begin
-            place_write = 1'b1;
-            place_data  = {copies[j], held_dest[j][LOCAL_W-1:0]};
-          end
-        end
-      end
+      assign place_write = issue[s] && (queue_write[s] == QUEUE_W'(q));
+      assign place_data  = {issue_count[s], issue_local[s]};
 
       ccu_clock_gate u_gate (
         .clk       (core_clk),
