@@ -181,6 +181,7 @@ package ccu_ref_pkg;
     longint departure_high[DESTS];
     longint unsettled_low[DESTS];
     longint unsettled_until[DESTS];
+    longint notice_first_low[DESTS];
     int     reschedules[DESTS];
 
     // applied records by what they did to the gap, over every outcome held;
@@ -283,6 +284,7 @@ package ccu_ref_pkg;
         departure_high[d]     = 0;
         unsettled_low[d]      = 0;
         unsettled_until[d]    = -FAR;
+        notice_first_low[d]   = 0;
         reschedules[d]        = 0;
         window_known[d]       = 1;
         inflight[d]           = 0;
@@ -334,6 +336,7 @@ package ccu_ref_pkg;
       for (int d = 0; d < DESTS; d++) begin
         departure_low[d]  = departure_low[d] - 16 * error_slots;
         departure_high[d] = departure_high[d] + 16 * error_slots;
+        notice_first_low[d] = notice_first_low[d] - 16 * error_slots;
       end
       offset_low  = offset_low - error_slots;
       offset_high = offset_high + error_slots;
@@ -590,6 +593,10 @@ package ccu_ref_pkg;
         nominal_record(dest, rx_ts, tx_ts, ce, cycle);
       end
 
+      // keep the departure from before every record that a grant notice can still overtake
+      if (previous_gap_until[dest] < cycle + 2) notice_first_low[dest] = departure_low[dest];
+      else notice_first_low[dest] = min2(notice_first_low[dest], departure_low[dest]);
+
       previous_gap_low[dest]   = old_gap_low;
       previous_gap_high[dest]  = old_gap_high;
       previous_gap_until[dest] = last;
@@ -820,8 +827,21 @@ package ccu_ref_pkg;
         clamp_interval(departure_low[dest] + gap_low, departure_high[dest] + gap_high,
                        16 * (slot - time_slack()), 16 * (slot_at(cycle + notice_latency_max) + time_slack()),
                        gap_low, gap_high, result_low, result_high);
-        departure_low[dest]  = result_low;
-        departure_high[dest] = result_high;
+
+        // A notice pending from cycle + 2 can be taken ahead of a record that
+        // is not yet in the rate pipeline, or together with it. It then moves
+        // the departure from before that record, by the old or the new gap.
+        if (cycle + 2 <= previous_gap_until[dest]) begin
+          longint first_low;
+          longint first_high;
+          clamp_interval(notice_first_low[dest] + gap_low, departure_high[dest] + gap_high,
+                         16 * (slot - time_slack()), 16 * (slot_at(cycle + notice_latency_max) + time_slack()),
+                         gap_low, gap_high, first_low, first_high);
+          result_low = min2(result_low, first_low);
+        end
+        departure_low[dest]    = result_low;
+        departure_high[dest]   = result_high;
+        notice_first_low[dest] = result_low;
       end else if (token[dest] == TOKEN_MAYBE) begin
         departure_known[dest] = 0;
       end
