@@ -58,6 +58,18 @@ foreach name $ports {
   }
 }
 
-# Place the pins on every third track, clear of the corners
-place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -min_distance 0.144 -corner_avoidance 2
+# Place the pins where the level's settings name a place for each, else on
+# every third track, clear of the corners
+set pin_places [file join $::env(FLOW_DIR) settings $::env(LEVEL)_pins.tcl]
+if {[file exists $pin_places]} {
+  source $pin_places
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getFirstPinPlacementStatus] in {NONE UNPLACED}} {
+      error "pins: [$bterm getName] has no place in $pin_places"
+    }
+  }
+} else {
+  place_pins -hor_layers [lindex $pin_layers 0] -ver_layers [lindex $pin_layers 1] -min_distance 0.144 -corner_avoidance 2
+}
 save_stage 2_4_pins

@@ -77,7 +77,7 @@ signoff_scripts:
 # Each check on its good and bad cases
 test_signoff_scripts:
 	@failed=""; \
-	for test in scan_shift reset_x bus_plan layout_counts spare_check route_overflow flat_judge crosstalk_judge release_files; do \
+	for test in scan_shift reset_x bus_plan layout_counts spare_check route_overflow flat_judge crosstalk_judge release_files def_pins; do \
 	  SIM_CMD="$(SIM_CMD)" SIM_GATE_CMD="$(SIM_GATE_CMD)" PLATFORM_DIR=$(PLATFORM_DIR) \
 	    python3 tests/$${test}_test.py || failed="$$failed $$test"; \
 	done; \

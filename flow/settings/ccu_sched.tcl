@@ -10,8 +10,10 @@ set frozen_core_width 94.608
 # Placement density
 # The logic spreads over the whole field between the SRAM columns. At a
 # target of 0.70 it packed into clusters, where global routing ran over by
-# single tracks and detailed routing left a spacing violation on M1.
-set place_density 0.62
+# single tracks and detailed routing left a spacing violation on M1. At 0.62,
+# with the drained-group queues and release 1.4's pins, one M4 edge stayed a
+# track over after the last global route.
+set place_density 0.60
 
 # SRAM columns
 # The four calendar banks stand in two columns of two, flush with the west
@@ -28,7 +30,10 @@ set macro_columns {
 # Pins by edge
 # The ring ports and the packer interface sit on the side edges below the
 # SRAM columns, which cover the edges from 42 um up. The packer interface
-# stays in the packer's order, north to south, each bus from bit 0.
+# stays in the packer's order, north to south, each bus from bit 0. The pins
+# themselves stand where release 1.4's layout put them (ccu_sched_pins.tcl),
+# so that the scheduler's abstract, and with it the top's layout, stays as it
+# is; these lists still hold them to their edges in the checks.
 set pin_sides {
   south {core_clk core_rst_n scan_en test_mode scan_in* scan_out* sched_in_* window_in_* slice_grant_* slice_due_* time_out*}
   north {ring_out_*}
