@@ -94,12 +94,6 @@ FINISH_STAGES := 6_1_finish
 STAGES := $(FLOORPLAN_STAGES) $(PLACE_STAGES) $(CTS_STAGES) $(ROUTE_STAGES) $(ECO_STAGES) $(FINISH_STAGES)
 script_of = flow/$(shell echo $(1) | sed 's/^[0-9]_[0-9]_//').tcl
 STAGE_PAIRS := $(filter-out :%,$(join $(STAGES),$(addprefix :,none $(STAGES))))
-# A level changed on its spare cells takes its ECO stage from flow/release_1_4.mk
-SPARE_ECO_LEVELS := ccu_slice
-ifneq ($(filter $(LEVEL),$(SPARE_ECO_LEVELS)),)
-STAGE_PAIRS := $(filter-out 5_5_eco:%,$(STAGE_PAIRS))
-endif
-
 # Levels whose routed database is taken as it is from an earlier release
 # They have no layout stages, so that no make call can lay them out again
 # when a partition's views change; their views and stream still follow.
@@ -169,6 +163,7 @@ COMMON := flow/common.tcl $(SETTINGS) $(SDC) $(PNR_HOOK) $(VIEWS) $(BUILD)/layou
 
 $(BUILD)/2_1_floorplan.stamp: $(BUILD)/1_synth.v $(VIEWS) $(if $(filter $(LEVEL),$(PARTITIONS)),flow/outline_partition.tcl,flow/outline_top.tcl)
 $(BUILD)/2_3_pdn.stamp: flow/grid_partition.tcl flow/grid_top.tcl
+$(BUILD)/2_4_pins.stamp: $(wildcard flow/settings/$(LEVEL)_pins.tcl)
 $(BUILD)/3_3_global_place.stamp: flow/spares.tcl
 define stage_rule
 $(BUILD)/$(1).stamp: $(call script_of,$(1)) $(COMMON) $(if $(2),$(BUILD)/$(2).odb) $(if $(filter fast,$(call corners_of,$(1))),$(FAST_MACRO_LIBS))
@@ -273,7 +268,7 @@ include flow/checks.mk
 include flow/signoff_scripts.mk
 include flow/formal.mk
 include flow/releases.mk
-include flow/release_1_4.mk
+include flow/release_1_5.mk
 include flow/bus_spacing.mk
 
 # Every level to GDS with its hand-off views, then the project's own checks,
@@ -282,19 +277,19 @@ include flow/bus_spacing.mk
 # and last the top's other placement draws
 # The release runs each level again under the release bars, which also
 # compare the figures with that record, so they follow a recorded sign-off.
-# make signoff and make release judge release 1.4: release 1.3's scheduler
-# and top, and its slice changed on its spare cells (flow/release_1_4.mk).
-# The top's other placement draws run in release 1.3's own tree, whose top
-# layout release 1.4 keeps. Releases 1.1 and 1.2 build from their own commit
-# (flow/releases.mk), release 1.3 from its own (flow/release_1_4.mk).
+# make signoff and make release judge release 1.5: release 1.4's slice and
+# top, and the scheduler laid out anew (flow/release_1_5.mk). The top's other
+# placement draws run in release 1.3's own tree, whose top layout releases
+# 1.4 and 1.5 keep. Releases 1.1 and 1.2 build from their own commit
+# (flow/releases.mk), release 1.4 from its own, which builds release 1.3.
 .PHONY: signoff release handoff
-handoff: release_1_4_levels
+handoff: release_1_5_levels
 
 RELEASE_LEVELS := ccu_slice ccu_sched grebe_ccu
 
 signoff: handoff signoff_inputs
-	$(MAKE) --no-print-directory signoff_scripts spare_eco_report $(RELEASE_1_4_KEEP)
-	$(MAKE) --no-print-directory flat_timing_routed clock_report $(RELEASE_1_4_KEEP)
+	$(MAKE) --no-print-directory signoff_scripts $(RELEASE_1_5_KEEP)
+	$(MAKE) --no-print-directory flat_timing_routed clock_report $(RELEASE_1_5_KEEP)
 	status=0; for config in $(RELEASE_LEVELS); do \
 	  signoff run signoff/$$config.toml -j 8 --record || status=1; \
 	done; \

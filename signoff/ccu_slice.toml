@@ -6,12 +6,13 @@ synth = "build/ccu_slice/1_synth.v"
 def = "build/ccu_slice/final/ccu_slice.def"
 gds = "build/ccu_slice/final/ccu_slice.gds"
 
-# Release 1.4 is release 1.3's slice with STATUS bit 1, made in metal alone
-# on its spare cells (make spare_eco). Every cell and place of release 1.3
-# stays, fill too, and the change routes on M2 to M4, so M5 and every layer
-# above it, with the vias to M5, keep release 1.3's shapes.
+# Release 1.5's slice is release 1.4's: release 1.3's slice with STATUS bit
+# 1, made in metal alone on its spare cells. Every cell and place of release
+# 1.3 stays, fill too, and the change routes on M2 to M4, so M5 and every
+# layer above it, with the vias to M5, keep release 1.3's shapes. Release 1.4
+# builds release 1.3 inside its own tree.
 [frozen]
-start = "build/release_1_3/src/build/ccu_slice/final/ccu_slice.def"
+start = "build/release_1_4/src/build/release_1_3/src/build/ccu_slice/final/ccu_slice.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 reason = "a metal-only change of release 1.3's slice on its spare cells, routed below M5"
