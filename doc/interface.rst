@@ -715,7 +715,7 @@ cycle.
 
 The entries of a drained slot are grouped by destination. In each cycle the
 grouping stage passes at most one group of each slice into that slice's queue
-of four, and the slice's lane into the destination table takes the groups
+of three, and the slice's lane into the destination table takes the groups
 from the queue in order. The drain reads no further slot while groups of a
 slot still wait for their queues and one more slot is already held.
 

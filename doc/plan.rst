@@ -626,7 +626,7 @@ interface specification, section "Load on one slice". Under the sustained
 workload the rule gives ``2 * (g + r) = 2 * (0.25 + 0.125) = 0.75`` for the
 lane of each slice, and the lane is busy in about 72% of cycles in
 ``test=workload``, because two entries of one destination in one slot drain as
-one group. A queue of four drained groups for each slice lets the grouping
+one group. A queue of three drained groups for each slice lets the grouping
 stage go on to the next slot while one slice's lane is still busy, so the
 drain keeps pace with the slot count and full rate is not affected.
 

@@ -19,8 +19,9 @@ module ccu_drain_groups
 );
 
   localparam int COUNT_LSB    = SLOT_ENTRIES * DEST_W;
-  localparam int QUEUE_DEPTH  = 4;
+  localparam int QUEUE_DEPTH  = 3;
   localparam int QUEUE_W      = $clog2(QUEUE_DEPTH);
+  localparam logic [QUEUE_W-1:0] QUEUE_LAST = QUEUE_W'(QUEUE_DEPTH - 1);
   localparam int QUEUE_FILL_W = QUEUE_W + 1;
 
   logic                                 held;
@@ -126,8 +127,12 @@ module ccu_drain_groups
       queue_fill  <= '0;
     end else begin
       for (int s = 0; s < SLICES; s++) begin
-        queue_read[s]  <= queue_read[s] + QUEUE_W'(drain_taken[s]);
-        queue_write[s] <= queue_write[s] + QUEUE_W'(issue[s]);
+        if (drain_taken[s]) begin
+          queue_read[s] <= (queue_read[s] == QUEUE_LAST) ? '0 : queue_read[s] + 1'b1;
+        end
+        if (issue[s]) begin
+          queue_write[s] <= (queue_write[s] == QUEUE_LAST) ? '0 : queue_write[s] + 1'b1;
+        end
         queue_fill[s]  <= queue_fill[s] + QUEUE_FILL_W'(issue[s]) - QUEUE_FILL_W'(drain_taken[s]);
       end
     end
