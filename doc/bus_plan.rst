@@ -239,12 +239,15 @@ the top's own logic, the top keeps the whole outside of the partition's port
 for its register and the wire. The ring splits its own 10 ns period the same
 way. The packer interface leaves 420 ps of the cycle inside the block, and of
 that the scheduler's constraints keep 390 ps and leave 30 ps to the top for
-the run across the east column.
+the run across the east column on the grant outputs. On ``credit_return`` the
+scheduler keeps 250 ps and leaves the top 170 ps, because the top's layout
+holds an input buffer and up to three hold buffers on each bit.
 
 In shift mode the core period is 10 ns, so a partition's share of a core bus
 grows to 4,875 ps and the top's wire keeps 250 ps. The packer interface keeps
 its share of the period at the top's ports, 3,485.5 ps inside the block, while
-the scheduler keeps 390 ps in both modes. The table gives each share in ps for
+the scheduler keeps 390 ps on the grant outputs and 250 ps on
+``credit_return`` in both modes. The table gives each share in ps for
 func mode, with shift mode in parentheses.
 
 .. list-table:: Port budgets by bus
@@ -312,8 +315,8 @@ func mode, with shift mode in parentheses.
      - 785 (6,514.5), the packer's
    * - ``credit_return`` from the die's east pins
      - 785 (6,514.5), the packer's
-     - 30 (3,095.5)
-     - 390 (390)
+     - 170 (3,235.5)
+     - 250 (250)
    * - ``slice_id``
      - tie cells
      - one core period at most, no hold check

@@ -877,17 +877,24 @@ constraints set the outside of its ports to the period less its share.
    * - Ring ports and ``ring_rst_n``, on 10 ns
      - 4,875 ps
      - 5,125 ps
-   * - Scheduler ``grant_*`` out and ``credit_return`` in
+   * - Scheduler ``grant_*`` out
      - 390 ps
      - 815 ps
+   * - Scheduler ``credit_return`` in
+     - 250 ps
+     - 955 ps
    * - ``scan_in`` and ``scan_out``
      - 60% of the period
      - 40% of the period
 
 The ring uses the same split of its own period. The packer interface leaves
-420 ps inside the block (1,205 ps less 785 ps), and the top's part of it is
-only the run across the 6 um east column with its via stacks, taken as 30 ps,
-so the scheduler keeps 390 ps. Port budgets count from the mean clock arrival at
+420 ps inside the block (1,205 ps less 785 ps). On the grant outputs the
+top's part of it is only the run across the 6 um east column with its via
+stacks, taken as 30 ps, so the scheduler keeps 390 ps. On ``credit_return``
+the top's layout, kept since release 1.3, holds an input buffer and up to
+three hold buffers on each bit, up to 136 ps from the block's east pins to the
+scheduler's pins in flat timing, so the scheduler keeps 250 ps there and
+leaves the top 170 ps. Port budgets count from the mean clock arrival at
 the level's registers, so insertion delay is not part of them and skew is.
 
 Flat timing across the levels, with the extracted parasitics of every level,

@@ -70,7 +70,7 @@ output_ns = [0.0, 0.7275]
 [[timing.port]]
 name = "credit_return*"
 modes = ["func"]
-input_ns = [0.0, 0.815]
+input_ns = [0.0, 0.955]
 
 [[timing.port]]
 name = "grant_*"

@@ -58,11 +58,15 @@ set_output_delay {*}$core_arrival -min 0 $slice_outputs
 #
 # The block leaves 420 ps of the cycle to grants and credit returns. The top
 # takes 30 ps of it for the run from the scheduler's east edge to its own east
-# pins, so the scheduler keeps 390 ps.
+# pins, so the scheduler keeps 390 ps on the grant outputs. On credit_return
+# the top's layout, kept since release 1.3, has an input buffer and up to
+# three hold buffers, up to 136 ps from its east pins to the scheduler's, so
+# the scheduler keeps 250 ps there, which leaves the top 170 ps.
 set packer_outside [expr {$core_period - 390}]
+set credit_outside [expr {$core_period - 250}]
 set packer_inputs [get_ports {credit_return[*]}]
 set packer_outputs [get_ports {grant_valid grant_vc[*] grant_dest[*]}]
-set_input_delay {*}$core_arrival -max $packer_outside $packer_inputs
+set_input_delay {*}$core_arrival -max $credit_outside $packer_inputs
 set_input_delay {*}$core_arrival -min 0 $packer_inputs
 set_output_delay {*}$core_arrival -max $packer_outside $packer_outputs
 set_output_delay {*}$core_arrival -min 0 $packer_outputs
