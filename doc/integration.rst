@@ -203,19 +203,19 @@ Scan
    * - 0
      - ``core_clk``
      - ``scan_in[0]``, ``scan_out[0]``
-     - 5,555
+     - 5,583
    * - 1
      - ``core_clk``
      - ``scan_in[1]``, ``scan_out[1]``
-     - 5,559
+     - 5,587
    * - 2
      - ``core_clk``
      - ``scan_in[2]``, ``scan_out[2]``
-     - 5,559
+     - 5,587
    * - 3
      - ``core_clk``
      - ``scan_in[3]``, ``scan_out[3]``
-     - 5,559
+     - 5,587
    * - 4
      - ``ring_clk``
      - ``scan_in[4]``, ``scan_out[4]``
@@ -223,11 +223,12 @@ Scan
 
 Every chain inverts, since the kit's scan flop has only an inverted output,
 so a bit comes out inverted after as many shifts as its chain has flops. The
-lengths are those of release 1.4, where a shift simulation of the routed
+lengths are those of release 1.5, where a shift simulation of the routed
 netlist passed each chain through end to end (``make signoff_scripts``, run
-R019). Release 1.4 spliced the spare flop that holds each slice's new
-``STATUS`` bit into chain 2, which is four flops longer than in release 1.3;
-the other spare flops are in no chain.
+R020). Release 1.4 spliced the spare flop that holds each slice's new
+``STATUS`` bit into chain 2; the other spare flops are in no chain. Release
+1.5's scheduler, laid out anew, puts 28 more flops into each of chains 0 to 3
+than release 1.4's.
 
 Shift at 100 MHz (10 ns) on both clocks with ``scan_en`` and ``test_mode`` high.
 ``test_mode`` bypasses the reset synchronizers, and with ``scan_en`` it holds
@@ -251,7 +252,7 @@ cells, with 2 mW counted for each of its twenty SRAMs. The limit is split into
 and M9 pins to the partitions' straps and the top's own cells, and the drops
 of the levels add. The chip's own drop to the block's pins comes on top.
 
-.. list-table:: Static drop of release 1.3 (run R018), each SRAM at 2 mW (estimate)
+.. list-table:: Static drop of release 1.5 (run R020), each SRAM at 2 mW (estimate)
    :header-rows: 1
 
    * - Level
@@ -263,16 +264,16 @@ of the levels add. The chip's own drop to the block's pins comes on top.
      - 0.18%
      - 1%
    * - ``ccu_sched``, from its M6 straps
-     - 0.22%
-     - 0.20%
+     - 0.37%
+     - 0.45%
      - 1%
    * - ``grebe_ccu``, from its M8 and M9 pins to the partitions' straps and its own cells
-     - 0.81%
-     - 0.73%
+     - 0.96%
+     - 0.85%
      - 2%
    * - Worst total, the top's worst and the worse partition's added
-     - 1.09%
-     - 0.93%
+     - 1.33%
+     - 1.30%
      - 3%
 
 Layers
@@ -324,17 +325,19 @@ checksums in ``files.txt`` there. The partitions' own views stand under
    * - SDC
      - the block's constraints in functional and shift modes, written out from the final database, with the port budgets above
 
-Release 1.4 changes release 1.3 in metal and vias alone: the slice's
-``STATUS`` register gains bit 1, made from spare cells already on the die,
-and its masks M1 to M4 with the vias between them change. The block's
-outline, pins, supply pins, LEF, constraints and every cell's master and
-place stay as they are in release 1.3, as does the scheduler. The block's
-GDS changes in the slices' layout that it holds, and its Liberty in the
-slices' timing (the top's worst setup and hold slack stay at +74.7 and
-+9.8 ps, run R019). Its netlist and SPEF are release 1.3's, and the slice's
-own netlist, SPEF and Liberty are new. Release 1.3 builds from its own
-commit (``make release_1_3_handoff``) under ``build/release_1_3/src/build/``,
-and releases 1.2 and 1.1 from theirs (``make release_1_2_handoff``) under
+Release 1.5 lays the scheduler out anew, with every mask of its own, so
+that the block takes a mark and an acknowledgment and makes a grant in every
+cycle of the sustained workload. The scheduler keeps release 1.4's pins, so
+its LEF, and with it the block's outline, pins, supply pins, LEF,
+constraints and the top's own cells and wires, stay as they are in release
+1.4. The block's GDS changes in the scheduler's layout that it holds, and its
+Liberty in the scheduler's timing (the top's worst setup and hold slack are
++45.2 and +9.8 ps, run R020). Its netlist and SPEF are release 1.4's, which
+are release 1.3's, and the slice is release 1.4's, which is release 1.3's
+slice changed in metal and vias alone for its ``STATUS`` bit 1. Release 1.4
+builds from its own commit (``make release_1_4_handoff``) under
+``build/release_1_4/src/build/``, building release 1.3 inside it, and
+releases 1.2 and 1.1 from theirs (``make release_1_2_handoff``) under
 ``build/releases_1_1_1_2/src/build/``. Every level carries spare cells (the
 plan, "Spare cells"), so a later fix can also be made in metal and vias
 alone.

@@ -455,6 +455,56 @@ and wires are estimated from placement. Area is standard-cell area.
      - 0 (release 1.3's; draws 2 to 4 also 0)
      - 0
      - 2,057 of its own
+   * - R020
+     - 70282f4
+     - ccu_sched
+     - release 1.5 first clean run: scheduler laid out anew with release 1.4's pins; ``make signoff`` stopped at the layout counts (outline at 51.1% of the synthesized area, target 50% within a point)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - n/a
+   * - R020
+     - 2bbd601
+     - grebe_ccu
+     - release 1.5 second clean run: flat timing missed setup at ``credit_return[7]``, ``make signoff`` stopped there
+     - -25.4 (flat)
+     - -25.4
+     - +8.3 (flat, FF)
+     - 0
+     - not run
+     - n/a
+   * - R020
+     - 275d3ec
+     - ccu_slice
+     - release 1.5 (release 1.4's slice), recorded whole sign-off, SIGNOFF PASS; release bars 31 passed
+     - +52.8
+     - 0
+     - +13.6 (FF)
+     - not routed globally (release 1.3's)
+     - 0
+     - 2,878
+   * - R020
+     - 275d3ec
+     - ccu_sched
+     - release 1.5: laid out anew with release 1.4's pins, recorded whole sign-off, SIGNOFF PASS; release bars 31 passed
+     - +30.9
+     - 0
+     - +15.9 (FF)
+     - 0
+     - 0
+     - 4,867
+   * - R020
+     - 275d3ec
+     - grebe_ccu
+     - release 1.5 (release 1.3's top with the new scheduler), recorded whole sign-off, SIGNOFF PASS; release bars 31 passed
+     - +45.2
+     - 0
+     - +9.8 (FF)
+     - 0 (release 1.3's; draws 2 to 4 also 0)
+     - 0
+     - 2,057 of its own
 
 Records
 -------
@@ -478,3 +528,4 @@ Records
 * R017_release_1_3.rst: release 1.3, a new base layout of every level with spare cells, the top's buses on M6 and M7 and the bench findings of release 1.2's review, signed off from a clean checkout.
 * R018_release_1_3_overflow.rst: release 1.3 rebuilt with the top's clock on M4 and M5 and a hold margin of 10 ps, its last global route without overflow at four placement draws, signed off from a clean checkout.
 * R019_release_1_4.rst: release 1.4, the slice's ``STATUS`` bit 1 as a metal-only change of release 1.3's slice on its spare cells, signed off from a clean checkout, with the findings of release 1.3's review (crosstalk on the buses, the gate-level run made by hand, the top's setup loss, the lag of the slot count).
+* R020_release_1_5.rst: release 1.5, full rate under the plan's sustained workload (insert lanes on four banks, queues of drained groups), the scheduler laid out anew with release 1.4's pins, signed off from a clean checkout, with its two failed clean runs.

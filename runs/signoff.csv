@@ -1,25 +1,25 @@
 name,figure,value
 ccu_sched,bench_ack_permille,1000
-ccu_sched,bench_cycles,12942
+ccu_sched,bench_cycles,18623
 ccu_sched,bench_grant_latency_cycles,5
 ccu_sched,bench_grant_permille,1000
 ccu_sched,bench_mark_latency_cycles,15
 ccu_sched,bench_mark_permille,1000
-ccu_sched,bench_measure_end_ns,6171
-ccu_sched,bench_measure_start_ns,3761
-ccu_sched,cell_area_um2,4762.22
+ccu_sched,bench_measure_end_ns,18332
+ccu_sched,bench_measure_start_ns,6282
+ccu_sched,cell_area_um2,4866.8
 ccu_sched,core_area_um2,10805.2
 ccu_sched,die_area_um2,11260.9
 ccu_sched,excepted_endpoints,316
 ccu_sched,exceptions,8
-ccu_sched,hold_slack_ns,0.016668
+ccu_sched,hold_slack_ns,0.015902
 ccu_sched,max_delays_ns,11.205
 ccu_sched,period_ns,1.205
-ccu_sched,power_mw,15.6262
-ccu_sched,setup_slack_ns,0.041434
-ccu_sched,synth_cells,28892
-ccu_sched,timed_endpoints,22898
-ccu_sched,wire_length_um,238631
+ccu_sched,power_mw,16.3768
+ccu_sched,setup_slack_ns,0.030915
+ccu_sched,synth_cells,29171
+ccu_sched,timed_endpoints,23370
+ccu_sched,wire_length_um,242167
 ccu_sched_eco,bench_ack_permille,1000
 ccu_sched_eco,bench_cycles,12942
 ccu_sched_eco,bench_grant_latency_cycles,5
@@ -42,13 +42,13 @@ ccu_sched_eco,synth_cells,28892
 ccu_sched_eco,timed_endpoints,22898
 ccu_sched_eco,wire_length_um,242304
 ccu_slice,bench_ack_permille,1000
-ccu_slice,bench_cycles,12942
+ccu_slice,bench_cycles,18623
 ccu_slice,bench_grant_latency_cycles,5
 ccu_slice,bench_grant_permille,1000
 ccu_slice,bench_mark_latency_cycles,15
 ccu_slice,bench_mark_permille,1000
-ccu_slice,bench_measure_end_ns,6171
-ccu_slice,bench_measure_start_ns,3761
+ccu_slice,bench_measure_end_ns,18332
+ccu_slice,bench_measure_start_ns,6282
 ccu_slice,cell_area_um2,2878.22
 ccu_slice,core_area_um2,6858.08
 ccu_slice,die_area_um2,7239.14
@@ -57,7 +57,7 @@ ccu_slice,exceptions,10
 ccu_slice,hold_slack_ns,0.013618
 ccu_slice,max_delays_ns,11.205
 ccu_slice,period_ns,1.205
-ccu_slice,power_mw,12.2012
+ccu_slice,power_mw,12.7415
 ccu_slice,setup_slack_ns,0.052799
 ccu_slice,synth_cells,15427
 ccu_slice,timed_endpoints,15264
@@ -84,13 +84,13 @@ ccu_slice_eco,synth_cells,15397
 ccu_slice_eco,timed_endpoints,15260
 ccu_slice_eco,wire_length_um,102767
 grebe_ccu,bench_ack_permille,1000
-grebe_ccu,bench_cycles,12942
+grebe_ccu,bench_cycles,18623
 grebe_ccu,bench_grant_latency_cycles,5
 grebe_ccu,bench_grant_permille,1000
 grebe_ccu,bench_mark_latency_cycles,15
 grebe_ccu,bench_mark_permille,1000
-grebe_ccu,bench_measure_end_ns,6171
-grebe_ccu,bench_measure_start_ns,3761
+grebe_ccu,bench_measure_end_ns,18332
+grebe_ccu,bench_measure_start_ns,6282
 grebe_ccu,cell_area_um2,2057.43
 grebe_ccu,core_area_um2,56416.2
 grebe_ccu,die_area_um2,57606.7
@@ -99,8 +99,8 @@ grebe_ccu,exceptions,12
 grebe_ccu,hold_slack_ns,0.009782
 grebe_ccu,max_delays_ns,11.205
 grebe_ccu,period_ns,1.205
-grebe_ccu,power_mw,66.2601
-grebe_ccu,setup_slack_ns,0.074671
+grebe_ccu,power_mw,69.9824
+grebe_ccu,setup_slack_ns,0.045249
 grebe_ccu,synth_cells,5960
 grebe_ccu,timed_endpoints,14102
 grebe_ccu,wire_length_um,156993
