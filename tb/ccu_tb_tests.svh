@@ -2505,10 +2505,13 @@
 
   // A full calendar slot holding two stale entries of one destination in its
   // second and fifth places, its newest entry two slots later. Four
-  // destinations of one rate, enabled in one slot, are granted one a cycle,
-  // so their inserts fill the first four places of one slot. Two marked
-  // records then move the second one's departure, the first by 13/16 of a
-  // slot within that slot and the second by 33/16 more.
+  // destinations of one rate, enabled in one slot, are granted one a cycle
+  // soon after their departure, so their inserts go one gap (33 slots) on and
+  // fill the first four places of one slot. Two marked records then move the
+  // second one's departure, the first by 13/16 of a slot within that slot and
+  // the second by 33/16 more. The drain of the shared slot must leave that
+  // destination waiting, so the drain of its newest entry finds it waiting too
+  // and the scheduler STATUS stays 0.
   task automatic stale_pair_in_full_slot();
     int          four[$];
     int          rates[$];
@@ -2535,36 +2538,41 @@
         limits.push_back(65536);
       end
       enable_list(four, rates, limits);
+
+      // Grant them in the order of slices 0, 1, 2 and 3, one a cycle. Probes
+      // wait until after the records, because a grant more than a gap after
+      // the departure would clamp the next departure to the slot count.
+      wait_due(four, 40);
+      for (int s = 0; s < SLICES; s++) begin
+        forced_pulses[four[s] & 7] = 1;
+        wait_cycles(1);
+      end
+      wait_grant(four[3], -FAR, 100, granted);
+      for (int s = 1; s < SLICES; s++)
+        if (last_grant_cycle[four[s]] != last_grant_cycle[four[s - 1]] + 1)
+          bench_fail($sformatf("destination 0x%03x granted in cycle %0d, expected one cycle after 0x%03x in cycle %0d",
+                               four[s], last_grant_cycle[four[s]], four[s - 1], last_grant_cycle[four[s - 1]]));
+      granted = last_grant_cycle[four[1]];
+      push_mark(four[1], 100, 1, granted + 8, 1, id);
+      push_mark(four[1], 100, 1, granted + 24, 1, id);
+      wait_mark(id, number);
+
+      // check the layout from the departures
       deps.delete();
       foreach (four[i]) begin
         probe(four[i], 0, word, flags);
         deps.push_back(int'(word[DEP_LSB +: DEP_W]));
       end
-      aligned = (deps[0] == deps[1]) && (deps[0] == deps[2]) && (deps[0] == deps[3]);
-      note($sformatf("four destinations enabled with departures %0d, %0d, %0d and %0d", deps[0], deps[1], deps[2], deps[3]));
+      aligned = (deps[0] % 16 == 0) && (deps[0] == deps[2]) && (deps[0] == deps[3]) && (deps[1] == deps[0] + 46);
+      note($sformatf("four destinations granted in cycles %0d to %0d, departures now %0d, %0d, %0d and %0d",
+                     last_grant_cycle[four[0]], last_grant_cycle[four[3]], deps[0], deps[1], deps[2], deps[3]));
       if (!aligned) retire_waiting(four);
     end
     if (!aligned) begin
-      bench_fail("no four destinations could be enabled in one slot");
+      bench_fail("no four destinations could be placed in one slot");
       set_slot_cycles(2);
       return;
     end
-
-    // grant them in the order of slices 0, 1, 2 and 3, one a cycle
-    wait_due(four, 40);
-    for (int s = 0; s < SLICES; s++) begin
-      forced_pulses[four[s] & 7] = 1;
-      wait_cycles(1);
-    end
-    wait_grant(four[3], -FAR, 100, granted);
-    for (int s = 1; s < SLICES; s++)
-      if (last_grant_cycle[four[s]] != last_grant_cycle[four[s - 1]] + 1)
-        bench_fail($sformatf("destination 0x%03x granted in cycle %0d, expected one cycle after 0x%03x in cycle %0d",
-                             four[s], last_grant_cycle[four[s]], four[s - 1], last_grant_cycle[four[s - 1]]));
-    granted = last_grant_cycle[four[1]];
-    push_mark(four[1], 100, 1, granted + 8, 1, id);
-    push_mark(four[1], 100, 1, granted + 24, 1, id);
-    wait_mark(id, number);
 
     // the shared slot leaves the destination waiting for its newest entry
     wait_until_cycle(model.cycle_of_slot(floor_div(model.departure_high[four[1]], 16) + 4));
