@@ -3013,19 +3013,21 @@
   endtask
 
   task automatic test_bursts();
-    int layout_slice[7];
-    int layout_group[7];
-    int layout_members[7];
+    int layout_slice[8];
+    int layout_group[8];
+    int layout_members[8];
     int channel[VCS][$];
     int everyone[$];
     int rates[$];
     int limits[$];
     int audit[$];
 
-    // groups of eight places of each channel's picker, with the places taken
-    layout_slice   = '{0, 1, 2, 3, 0, 2, 3};
-    layout_group   = '{0, 1, 2, 0, 2, 0, 2};
-    layout_members = '{'h03, 'h11, 'h20, 'hc0, 'h08, 'h94, 'h22};
+    // Groups of eight places of each channel's picker, with the places taken.
+    // The last group holds place 4 alone, so a picker that moves into it
+    // from the group before must find its first place in the upper half.
+    layout_slice   = '{0, 1, 2, 3, 0, 2, 3, 1};
+    layout_group   = '{0, 1, 2, 0, 2, 0, 2, 0};
+    layout_members = '{'h03, 'h11, 'h20, 'hc0, 'h08, 'h94, 'h22, 'h10};
 
     power_on(2.5);
     for (int v = 0; v < VCS; v++) set_init_credit(v, 0);
