@@ -67,7 +67,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency,light_load",
       "+test=core_reset",
       "+test=ring_reset",
       "+test=one_slice",
