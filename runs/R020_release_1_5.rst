@@ -208,7 +208,11 @@ Survivors of the mutant draw (the sign-off and the release run drew the same):
 the slice's 17 (as in R019), the scheduler's 1 (the group count of a drained
 slot stuck at four or more), 23 (lane 1's moved entry one slot off) and 30
 (VC 0's picker choosing the wrong member of a group), and the top's 5 and 107
-(control). The README's known weaknesses say which got a test afterwards.
+(control). Tests for the scheduler's three were added after 275d3ec (commits
+1b99bc3, 7b58e73 and d2a8147, README, Known weaknesses). With them, ``signoff
+run --only bench,gatesim,coverage,mutants`` (and ``faults`` at the partitions)
+on this build passed at every level, with no survivor at the scheduler and the
+same survivors as above at the slice and the top; those runs are not recorded.
 
 Not run or not checked: ``make release_1_2_handoff``, ``make signoff_1_1``
 and ``make signoff_1_2``; the DRC deck's windows that its draw did not pick;
