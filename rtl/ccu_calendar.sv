@@ -67,6 +67,10 @@ module ccu_calendar
   logic [SLICES-1:0]                flight_kind;
   logic [SLICES-1:0][LOCAL_W-1:0]   flight_local;
   logic [SLICES-1:0][WHEEL_W-1:0]   flight_slot;
+  logic [SLICES-1:0]                fresh_due;
+  logic [SLICES-1:0][3:0]           claimed;
+  logic [SLICES-1:0]                near_free;
+  logic [1:0]                       near_bank;
 
   logic [BANKS-1:0]                 bank_read;
   logic [BANKS-1:0][1:0]            reader;
@@ -200,6 +204,25 @@ module ccu_calendar
     .drain_count (drain_count)
   );
 
+  // Give the nearest slot to one due lane when no other lane reads its bank
+  // Lane 0 always places a due entry there. Among the other lanes the one
+  // first in this cycle's order takes it.
+  assign near_bank = 2'(drain_pointer[1:0] + 2'(drain_plan) + 2'd1);
+
+  always_comb begin
+    for (int k = 0; k < SLICES; k++) begin
+      near_free[k] = 1'b1;
+      for (int i = 1; i < SLICES; i++) begin
+        if (claimed[2'(k + i)][near_bank]) begin
+          near_free[k] = 1'b0;
+        end
+        if ((2'(k + i) != 2'd0) && fresh_due[2'(k + i)] && (2'(k + i - int'(turn)) < 2'(k - int'(turn)))) begin
+          near_free[k] = 1'b0;
+        end
+      end
+    end
+  end
+
   // insert lanes, one per slice
   for (genvar k = 0; k < SLICES; k++) begin : g_lane
     ccu_insert_lane #(
@@ -214,9 +237,12 @@ module ccu_calendar
       .fresh_slot    (fresh_slot[k]),
       .drain_pointer (drain_pointer),
       .drain_plan    (drain_plan),
+      .near_free     (near_free[k]),
       .granted       (granted[k]),
       .stored        (stored[k]),
       .room          (room[k]),
+      .fresh_due     (fresh_due[k]),
+      .claimed       (claimed[k]),
       .request_valid (request_valid[k]),
       .request_slot  (request_slot[k]),
       .flight_valid  (flight_valid[k]),

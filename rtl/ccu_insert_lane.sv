@@ -14,9 +14,12 @@ module ccu_insert_lane
   input  logic [SLOT_W-1:0]  fresh_slot,
   input  logic [SLOT_W-1:0]  drain_pointer,
   input  logic               drain_plan,
+  input  logic               near_free,
   input  logic               granted,
   input  logic               stored,
   output logic               room,
+  output logic               fresh_due,
+  output logic [3:0]         claimed,
   output logic               request_valid,
   output logic [WHEEL_W-1:0] request_slot,
   output logic               flight_valid,
@@ -47,7 +50,9 @@ module ccu_insert_lane
 
   pending_t [1:0]     entry;
   logic [SLOT_W-1:0]  nearest;
+  logic [SLOT_W-1:0]  spread;
   logic [SLOT_W-1:0]  fresh_offset;
+  logic [SLOT_W-1:0]  later_slot;
   logic [SLOT_W-1:0]  placed_slot;
   logic [1:0]         asking;
   logic               from_fresh;
@@ -61,26 +66,30 @@ module ccu_insert_lane
   logic [1:0]         empty;
   logic [SLOT_W-1:0]  flight_offset;
 
-  // An entry goes no nearer than LANE slots past the slot after the one that
-  // the drain may read this cycle. The lanes' nearest slots then lie in four
-  // different banks, so entries that are already due do not queue on one
-  // bank. The far limit counts from the present pointer, so it holds even
-  // when a planned drain does not take place.
-  assign nearest = drain_pointer + SLOT_W'(drain_plan) + SLOT_W'(LANE + 1);
+  // A due entry goes to the slot after the one that the drain may read this
+  // cycle when no other lane can read that slot's bank now, else LANE slots
+  // further. Due entries from the four lanes then never queue on one bank.
+  // The far limit counts from the present pointer, so it holds even when a
+  // planned drain does not take place.
+  assign nearest = drain_pointer + SLOT_W'(drain_plan) + 1'b1;
+  assign spread  = nearest + SLOT_W'(LANE);
 
-  function automatic logic too_near(logic [SLOT_W-1:0] offset, logic plan, logic [SLOT_W-1:0] margin);
-    return $signed(offset) < $signed(margin + SLOT_W'(plan));
+  function automatic logic too_near(logic [SLOT_W-1:0] offset, logic plan);
+    return $signed(offset) < $signed(SLOT_W'(plan) + 1'b1);
   endfunction
 
   assign fresh_offset = fresh_slot - drain_pointer;
 
   always_comb begin
-    if (too_near(fresh_offset, drain_plan, SLOT_W'(LANE + 1))) begin
-      placed_slot = nearest;
-    end else if ($signed(fresh_offset) > FARTHEST) begin
-      placed_slot = drain_pointer + SLOT_W'(MAX_OFFSET);
+    if ($signed(fresh_offset) > FARTHEST) begin
+      later_slot = drain_pointer + SLOT_W'(MAX_OFFSET);
     end else begin
-      placed_slot = fresh_slot;
+      later_slot = fresh_slot;
+    end
+    if (too_near(fresh_offset, drain_plan)) begin
+      placed_slot = near_free ? nearest : spread;
+    end else begin
+      placed_slot = later_slot;
     end
   end
 
@@ -110,7 +119,7 @@ module ccu_insert_lane
     from_fresh    = (asking == '0) && !spilling;
     target        = empty[0] ? 2'b01 : 2'b10;
     asked_slot    = entry[asking[1]].slot[WHEEL_W-1:0];
-    overtaken     = too_near(held_offset[asking[1]], drain_plan, SLOT_W'(1));
+    overtaken     = too_near(held_offset[asking[1]], drain_plan);
     if (spilling) begin
       request_slot = entry[in_flight[1]].slot[WHEEL_W-1:0] + 1'b1;
     end else if (from_fresh) begin
@@ -147,11 +156,37 @@ module ccu_insert_lane
             entry[i].slot   <= entry[i].slot + 1'b1;
           end
         end else if (asking[i] && overtaken) begin
-          entry[i].slot <= nearest + 1'b1;
+          entry[i].slot <= spread + 1'b1;
         end else if (asking[i] && granted) begin
           entry[i].status <= FLIGHT;
         end
       end
+    end
+  end
+
+  // Offer a due new message for the nearest slot while no held entry waits
+  assign fresh_due = fresh_valid && too_near(fresh_offset, drain_plan)
+                     && !(((entry[0].status == WAITING) && entry[0].needed)
+                          || ((entry[1].status == WAITING) && entry[1].needed));
+
+  // Mark every bank that this lane may read this cycle
+  // A spill, a waiting entry and a new message are all marked, whichever
+  // reads, so that the test needs no SRAM data. A due new message is marked
+  // only in lane 0, whose nearest slot is the shared one.
+  always_comb begin
+    claimed = '0;
+    for (int i = 0; i < 2; i++) begin
+      if ((entry[i].status == WAITING) && entry[i].needed) begin
+        claimed[entry[i].slot[1:0]] = 1'b1;
+      end
+      if ((entry[i].status == FLIGHT) && entry[i].needed) begin
+        claimed[2'(entry[i].slot[1:0] + 2'd1)] = 1'b1;
+      end
+    end
+    if (fresh_valid && !too_near(fresh_offset, drain_plan)) begin
+      claimed[later_slot[1:0]] = 1'b1;
+    end else if (fresh_valid && (LANE == 0)) begin
+      claimed[nearest[1:0]] = 1'b1;
     end
   end
 
