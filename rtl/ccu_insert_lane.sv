@@ -80,12 +80,9 @@ module ccu_insert_lane
 
   assign fresh_offset = fresh_slot - drain_pointer;
 
+  assign later_slot = ($signed(fresh_offset) > FARTHEST) ? drain_pointer + SLOT_W'(MAX_OFFSET) : fresh_slot;
+
   always_comb begin
-    if ($signed(fresh_offset) > FARTHEST) begin
-      later_slot = drain_pointer + SLOT_W'(MAX_OFFSET);
-    end else begin
-      later_slot = fresh_slot;
-    end
     if (too_near(fresh_offset, drain_plan)) begin
       placed_slot = near_free ? nearest : spread;
     end else begin
@@ -170,17 +167,16 @@ module ccu_insert_lane
                           || ((entry[1].status == WAITING) && entry[1].needed));
 
   // Mark every bank that this lane may read this cycle
-  // A spill, a waiting entry and a new message are all marked, whichever
-  // reads, so that the test needs no SRAM data. A due new message is marked
-  // only in lane 0, whose nearest slot is the shared one.
+  // Both waiting entries and a new message are marked, whichever reads, so
+  // that the mark needs no SRAM data. A spill is not marked, since only the
+  // slot's count read from the SRAM tells it; it is rare, and then one of the
+  // two reads waits a cycle. A due new message is marked only in lane 0,
+  // whose nearest slot is the shared one.
   always_comb begin
     claimed = '0;
     for (int i = 0; i < 2; i++) begin
       if ((entry[i].status == WAITING) && entry[i].needed) begin
         claimed[entry[i].slot[1:0]] = 1'b1;
-      end
-      if ((entry[i].status == FLIGHT) && entry[i].needed) begin
-        claimed[2'(entry[i].slot[1:0] + 2'd1)] = 1'b1;
       end
     end
     if (fresh_valid && !too_near(fresh_offset, drain_plan)) begin
