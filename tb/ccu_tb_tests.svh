@@ -383,6 +383,217 @@
     final_checks(audit);
   endtask
 
+  // Token loop and full grant rate
+
+  // The margin on the mean covers the odd cycle that the drain waits on its
+  // bank, so a loop one cycle longer than planned still fails.
+  localparam int  TOKEN_LOOP_CYCLES   = 22;
+  localparam real TOKEN_LOOP_MARGIN   = 0.5;
+  localparam int  LOOP_FROM           = 2000;
+  localparam int  LOOP_TO             = 6000;
+  localparam int  LOOP_LIMIT          = (1 << 20) - 1;
+  localparam int  FULL_RATE_PER_SLICE = 6;
+
+  typedef struct {
+    int     grants;
+    longint first;
+    longint last;
+    int     shortest;
+    int     longest;
+  } grant_spacing_t;
+
+  // Enable line-rate destinations with wide windows and start on full
+  // credits. Every grant is acknowledged and its credit comes back 3 to 12
+  // cycles after it, and no mark is sent.
+  task automatic start_line_rate(input int dests[$], input int per_slice);
+    int rates[$];
+    int limits[$];
+
+    power_on(2.5);
+    model.notice_latency_max = notice_wait_bound(per_slice);
+    for (int v = 0; v < VCS; v++) set_init_credit(v, 255);
+    foreach (dests[i]) begin
+      rates.push_back(4095);
+      limits.push_back(LOOP_LIMIT);
+    end
+    note($sformatf("enabling %0d destinations at rate 4095 with windows of %0d bytes", dests.size(), LOOP_LIMIT));
+    enable_list(dests, rates, limits);
+
+    // acknowledge and return credits from the first grant
+    packer_latency_min = 3;
+    packer_latency_max = 12;
+    packer_hold        = 0;
+    ack_auto           = 1;
+    ack_age            = 40;
+    ack_bytes_max      = 512;
+    ack_generator_on   = 1;
+    mark_generator_on  = 0;
+    start_grants();
+    note("started with 255 credits on every VC");
+  endtask
+
+  // Record the grants of each destination and of every cycle over the
+  // measured interval
+  task automatic measure_spacing(input int dests[$], output grant_spacing_t spacing[$], output byte grants_in[$]);
+    int index_of[int];
+    int block;
+
+    foreach (dests[i]) begin
+      index_of[dests[i]] = i;
+      spacing.push_back('{grants: 0, first: -1, last: -1, shortest: 0, longest: 0});
+    end
+    wait_until_cycle(start_cycle + LOOP_FROM - 1);
+    note($sformatf("measuring grants over cycles %0d to %0d after the start", LOOP_FROM, LOOP_TO));
+
+    block = 0;
+    for (int i = 0; i < LOOP_TO - LOOP_FROM; i++) begin
+      longint grants_then;
+      grants_then = grant_total;
+      @(core_tick);
+      grants_in.push_back(byte'(grant_total - grants_then));
+      block += int'(grant_total - grants_then);
+      if (grant_total != grants_then && index_of.exists(int'(sample_grant_dest))) begin
+        int k;
+        int interval;
+        k = index_of[int'(sample_grant_dest)];
+        if (spacing[k].grants > 0) begin
+          interval = int'(cycle - spacing[k].last);
+          if (spacing[k].grants == 1 || interval < spacing[k].shortest) spacing[k].shortest = interval;
+          if (interval > spacing[k].longest) spacing[k].longest = interval;
+        end else begin
+          spacing[k].first = cycle;
+        end
+        spacing[k].last = cycle;
+        spacing[k].grants++;
+      end
+      if ((i + 1) % WORKLOAD_WINDOW == 0) begin
+        note($sformatf("cycles %0d to %0d: %0d grants", cycle + 1 - WORKLOAD_WINDOW, cycle, block));
+        block = 0;
+      end
+    end
+  endtask
+
+  // Report each slice's grants and the mean, shortest and longest number of
+  // cycles between two grants of one of its destinations
+  task automatic report_spacing(input int dests[$], input grant_spacing_t spacing[$], output real mean[SLICES]);
+    for (int s = 0; s < SLICES; s++) begin
+      int     members;
+      int     grants;
+      int     intervals;
+      longint span;
+      int     shortest;
+      int     longest;
+
+      members   = 0;
+      grants    = 0;
+      intervals = 0;
+      span      = 0;
+      shortest  = LOOP_TO;
+      longest   = 0;
+      foreach (dests[i]) begin
+        if ((dests[i] >> 8) != s) continue;
+        members++;
+        grants += spacing[i].grants;
+        if (spacing[i].grants < 2) begin
+          bench_fail($sformatf("destination 0x%03x has %0d grants in the measured cycles", dests[i], spacing[i].grants));
+          continue;
+        end
+        intervals += spacing[i].grants - 1;
+        span      += spacing[i].last - spacing[i].first;
+        if (spacing[i].shortest < shortest) shortest = spacing[i].shortest;
+        if (spacing[i].longest > longest) longest = spacing[i].longest;
+      end
+      mean[s] = (intervals > 0) ? real'(span) / real'(intervals) : real'(LOOP_TO - LOOP_FROM);
+      note($sformatf("slice %0d: %0d destinations, %0d grants, %0.4f grants a cycle, %0.2f cycles between grants of a destination (%0d to %0d)",
+                     s, members, grants, real'(grants) / real'(LOOP_TO - LOOP_FROM), mean[s], shortest, longest));
+    end
+  endtask
+
+  // Wind down and run the final checks on every destination
+  task automatic finish_line_rate(input int dests[$]);
+    quiesce();
+    note($sformatf("auditing %0d destinations", dests.size()));
+    final_checks(dests);
+  endtask
+
+  task automatic test_token_loop();
+    int             dests[$];
+    grant_spacing_t spacing[$];
+    byte            grants_in[$];
+    real            mean[SLICES];
+    int             total;
+
+    // one destination a slice, on VCs 0, 2, 4 and 6
+    for (int s = 0; s < SLICES; s++) begin
+      dests.push_back(dest_of(s, index_on_channel(2 * s, 0)));
+      if ((dests[s] & 7) != 2 * s)
+        bench_fail($sformatf("destination 0x%03x of slice %0d is on VC %0d, expected %0d", dests[s], s, dests[s] & 7, 2 * s));
+    end
+    start_line_rate(dests, 1);
+    measure_spacing(dests, spacing, grants_in);
+    report_spacing(dests, spacing, mean);
+    total = 0;
+    foreach (grants_in[i]) total += grants_in[i];
+    note($sformatf("%0d grants in %0d cycles, %0.4f grants a cycle", total, LOOP_TO - LOOP_FROM,
+                   real'(total) / real'(LOOP_TO - LOOP_FROM)));
+
+    // the loop must not depend on the slice
+    for (int s = 0; s < SLICES; s++)
+      if (mean[s] > real'(TOKEN_LOOP_CYCLES) + TOKEN_LOOP_MARGIN)
+        bench_fail($sformatf("destination 0x%03x alone in slice %0d is granted once in %0.2f cycles, more than %0d",
+                             dests[s], s, mean[s], TOKEN_LOOP_CYCLES));
+    finish_line_rate(dests);
+  endtask
+
+  task automatic test_full_rate();
+    int             dests[$];
+    int             on_channel[VCS];
+    int             in_slice[SLICES][VCS];
+    grant_spacing_t spacing[$];
+    byte            grants_in[$];
+    real            mean[SLICES];
+    int             total;
+    int             worst;
+    int             at;
+
+    // six destinations a slice on six VCs, from VC 2 * slice up
+    for (int v = 0; v < VCS; v++) on_channel[v] = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int v = 0; v < VCS; v++) in_slice[s][v] = 0;
+      for (int j = 0; j < FULL_RATE_PER_SLICE; j++) begin
+        int dest;
+        dest = dest_of(s, index_on_channel((2 * s + j) % VCS, 0));
+        dests.push_back(dest);
+        on_channel[dest & 7]++;
+        in_slice[s][dest & 7]++;
+      end
+    end
+
+    // check the spread over the VCs
+    for (int v = 0; v < VCS; v++)
+      if (on_channel[v] != dests.size() / VCS)
+        bench_fail($sformatf("%0d destinations on VC %0d, expected %0d", on_channel[v], v, dests.size() / VCS));
+    for (int s = 0; s < SLICES; s++)
+      for (int v = 0; v < VCS; v++)
+        if (in_slice[s][v] > 1) bench_fail($sformatf("slice %0d has %0d destinations on VC %0d", s, in_slice[s][v], v));
+
+    start_line_rate(dests, FULL_RATE_PER_SLICE);
+    measure_spacing(dests, spacing, grants_in);
+    report_spacing(dests, spacing, mean);
+    total = 0;
+    foreach (grants_in[i]) total += grants_in[i];
+    worst_window(grants_in, WORKLOAD_WINDOW, worst, at);
+    note($sformatf("%0d grants in %0d cycles, %0.4f grants a cycle", total, LOOP_TO - LOOP_FROM,
+                   real'(total) / real'(LOOP_TO - LOOP_FROM)));
+    note($sformatf("worst %0d-cycle window: %0d grants from cycle %0d after the start", WORKLOAD_WINDOW, worst,
+                   LOOP_FROM + at));
+    $display("FIGURE full_rate_grant_permille %0d", worst);
+    if (worst < WORKLOAD_WINDOW)
+      bench_fail($sformatf("%0d grants from %0d destinations in the worst %0d-cycle window, from cycle %0d after the start",
+                           worst, dests.size(), WORKLOAD_WINDOW, LOOP_FROM + at));
+    finish_line_rate(dests);
+  endtask
+
   // Latency bounds
 
   task automatic measure_grant_latency(input int dest, input longint at, inout longint worst);

@@ -1410,7 +1410,8 @@ module grebe_ccu_tb;
     note($sformatf("run %s", test_name));
     foreach (test_list[i])
       if (!(test_list[i] inside {"workload", "latency", "core_reset", "ring_reset", "one_slice", "collisions", "window",
-                                 "credits", "ring", "slot_cycles", "records", "bursts", "status", "light_load"}))
+                                 "credits", "ring", "slot_cycles", "records", "bursts", "status", "light_load",
+                                 "token_loop", "full_rate"}))
         abort_run($sformatf("unknown test %s", test_list[i]));
   end
 
@@ -1428,5 +1429,7 @@ module grebe_ccu_tb;
   initial begin #2; forever begin wait_turn("bursts");      test_bursts(); next_test(); end end
   initial begin #2; forever begin wait_turn("status");      test_status(); next_test(); end end
   initial begin #2; forever begin wait_turn("light_load");  test_light_load(); next_test(); end end
+  initial begin #2; forever begin wait_turn("token_loop");  test_token_loop(); next_test(); end end
+  initial begin #2; forever begin wait_turn("full_rate");   test_full_rate(); next_test(); end end
 
 endmodule
