@@ -68,12 +68,12 @@
     "plusargs": [
       "+test=workload",
       "+test=latency,light_load",
-      "+test=core_reset",
+      "+test=core_reset,full_rate",
       "+test=ring_reset",
       "+test=one_slice",
       "+test=collisions",
       "+test=window",
-      "+test=credits",
+      "+test=credits,token_loop",
       "+test=ring,status",
       "+test=slot_cycles",
       "+test=records",
