@@ -553,22 +553,23 @@ drained.
 
    * - Step
      - Cycles
-   * - Grant notice to the slice's input register
-     - 1
-   * - Rate pipeline, from the pending bit to the insert's output register
-     - at most 9
-   * - Hop to the scheduler's input register
-     - 1
-   * - Insert written
-     - at most 2
-   * - Wait for the slice's nearest slot (``1 + k`` slots after the drain pointer for slice ``k``), drain, pick and grant register
-     - about 3 to 9 at ``SLOT_CYCLES`` 2
+   * - Grant to the notice taken by the slice's rate pipeline (pending from ``g + 2``)
+     - 2 to 3
+   * - Notice taken to the insert written in the calendar
+     - 12
+   * - Insert written to the drain's read of its slot, the slot after the drain pointer
+     - 1 to 2 at ``SLOT_CYCLES`` 2
+   * - Drain read to the grant register
+     - 6
    * - Total
-     - about 16 to 22
+     - about 22
 
-One destination is therefore granted about once in 16 to 22 cycles at most,
-depending on its slice. Full grant rate needs at least 22 active destinations
-with open windows, and credits on their channels, at every moment. The destination's own pace is at most one flit a slot (a gap of at
+One destination is therefore granted about once in 22 cycles at most,
+whichever slice holds it (``test=token_loop`` measures 22.0 in every slice).
+Full grant rate needs at least 22 active destinations with open windows, and
+credits on their channels, at every moment. Twenty-four destinations spread
+evenly over the slices and VCs give 1,000 grants in every 1,000 cycles
+(``test=full_rate``). The destination's own pace is at most one flit a slot (a gap of at
 least 16 sixteenths), which at ``SLOT_CYCLES`` up to 8 is never the tighter
 limit.
 
@@ -728,15 +729,17 @@ Memory port use
 
 The calendar's drain reads and clears about 0.5 slots a cycle at
 ``SLOT_CYCLES`` 2, and each insert or reschedule takes one read and one
-write. Under the sustained workload almost every entry is already due, so it
-goes to its slice's nearest slot, ``1 + k`` slots after the drain pointer for
-slice ``k``. Those four slots lie in four banks, so the inserts spread over
-the banks instead of queueing on the bank of the slot after the drain. The
-nearest slot of slice 2 shares its bank with the drain's read when a drain is
-planned, so that slice's insert lane loses its bank on about 11% of its reads
-and the others on under 3% (``test=workload``, seeds 1 to 3). The clear sweep after a core reset uses every write port for 128
-cycles. Probes and destination commands use a cycle that the pipelines leave
-free, and complete within 64 cycles.
+write. Under the sustained workload almost every entry is already due. Slice
+0's due entries go to the slot after the drain pointer, and those of slice
+``k`` go there too when no other lane may read that bank in the cycle, else
+to the slot ``k`` further. The four lanes' due entries thus spread over the
+banks instead of queueing on the bank of the slot after the drain. Slice 2's
+further slot shares its bank with the drain's read when a drain is planned,
+so that slice's insert lane loses its bank on 8 to 17% of its reads and the
+others on up to 6% (``test=workload``, seeds 1 to 3). The clear sweep after a
+core reset uses every write port for 128 cycles. Probes and destination
+commands use a cycle that the pipelines leave free, and complete within 64
+cycles.
 
 Queue and credit sizing
 ~~~~~~~~~~~~~~~~~~~~~~~
