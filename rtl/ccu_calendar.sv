@@ -209,14 +209,23 @@ module ccu_calendar
   // first in this cycle's order takes it.
   assign near_bank = 2'(drain_pointer[1:0] + 2'(drain_plan) + 2'd1);
 
+  // Hold lane numbers and places in unsigned variables, because a size cast
+  // of an int stays signed, and a signed index of 2 or 3 falls outside the
+  // array.
   always_comb begin
     for (int k = 0; k < SLICES; k++) begin
+      logic [1:0] own_place;
+      own_place    = 2'(k) - turn;
       near_free[k] = 1'b1;
       for (int i = 1; i < SLICES; i++) begin
-        if (claimed[2'(k + i)][near_bank]) begin
+        logic [1:0] other;
+        logic [1:0] other_place;
+        other       = 2'(k + i);
+        other_place = other - turn;
+        if (claimed[other][near_bank]) begin
           near_free[k] = 1'b0;
         end
-        if ((2'(k + i) != 2'd0) && fresh_due[2'(k + i)] && (2'(k + i - int'(turn)) < 2'(k - int'(turn)))) begin
+        if ((other != 2'd0) && fresh_due[other] && (other_place < own_place)) begin
           near_free[k] = 1'b0;
         end
       end
