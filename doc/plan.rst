@@ -733,10 +733,11 @@ write. Under the sustained workload almost every entry is already due. Slice
 0's due entries go to the slot after the drain pointer, and those of slice
 ``k`` go there too when no other lane may read that bank in the cycle, else
 to the slot ``k`` further. The four lanes' due entries thus spread over the
-banks instead of queueing on the bank of the slot after the drain. Slice 2's
-further slot shares its bank with the drain's read when a drain is planned,
-so that slice's insert lane loses its bank on 8 to 17% of its reads and the
-others on up to 6% (``test=workload``, seeds 1 to 3). The clear sweep after a
+banks instead of queueing on the bank of the slot after the drain. The
+insert lanes lose their bank on up to 12% of their reads, mostly for entries
+that already wait, and slice 2's lane, whose further slot shares its bank
+with the drain's read when a drain is planned, on 6 to 16%
+(``test=workload``, seeds 1 to 3). The clear sweep after a
 core reset uses every write port for 128 cycles. Probes and destination
 commands use a cycle that the pipelines leave free, and complete within 64
 cycles.
