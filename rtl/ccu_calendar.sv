@@ -67,10 +67,11 @@ module ccu_calendar
   logic [SLICES-1:0]                flight_kind;
   logic [SLICES-1:0][LOCAL_W-1:0]   flight_local;
   logic [SLICES-1:0][WHEEL_W-1:0]   flight_slot;
-  logic [SLICES-1:0]                fresh_due;
+  logic [SLICES-1:0]                fresh_asks;
   logic [SLICES-1:0][3:0]           claimed;
   logic [SLICES-1:0]                near_free;
   logic [1:0]                       near_bank;
+  logic [SLICES:0][SLOT_W-1:0]      ahead;
 
   logic [BANKS-1:0]                 bank_read;
   logic [BANKS-1:0][1:0]            reader;
@@ -204,10 +205,17 @@ module ccu_calendar
     .drain_count (drain_count)
   );
 
-  // Give the nearest slot to one due lane when no other lane reads its bank
-  // Lane 0 always places a due entry there. Among the other lanes the one
-  // first in this cycle's order takes it.
+  // Give the nearest slot to a due entry of lanes 1 to 3 when no other lane
+  // may read its bank and no lane ahead of it in this cycle's order reads a
+  // new message. Lane 0 always places a due entry there.
   assign near_bank = 2'(drain_pointer[1:0] + 2'(drain_plan) + 2'd1);
+
+  // Count the slots after the one that the drain may read, once for every lane
+  always_comb begin
+    for (int j = 0; j <= SLICES; j++) begin
+      ahead[j] = drain_pointer + SLOT_W'(drain_plan) + SLOT_W'(j + 1);
+    end
+  end
 
   // Hold lane numbers and places in unsigned variables, because a size cast
   // of an int stays signed, and a signed index of 2 or 3 falls outside the
@@ -225,7 +233,7 @@ module ccu_calendar
         if (claimed[other][near_bank]) begin
           near_free[k] = 1'b0;
         end
-        if ((other != 2'd0) && fresh_due[other] && (other_place < own_place)) begin
+        if ((other != 2'd0) && fresh_asks[other] && (other_place < own_place)) begin
           near_free[k] = 1'b0;
         end
       end
@@ -246,11 +254,14 @@ module ccu_calendar
       .fresh_slot    (fresh_slot[k]),
       .drain_pointer (drain_pointer),
       .drain_plan    (drain_plan),
+      .nearest       (ahead[0]),
+      .spread        (ahead[k]),
+      .moved         (ahead[k + 1]),
       .near_free     (near_free[k]),
       .granted       (granted[k]),
       .stored        (stored[k]),
       .room          (room[k]),
-      .fresh_due     (fresh_due[k]),
+      .fresh_asks    (fresh_asks[k]),
       .claimed       (claimed[k]),
       .request_valid (request_valid[k]),
       .request_slot  (request_slot[k]),

@@ -14,11 +14,14 @@ module ccu_insert_lane
   input  logic [SLOT_W-1:0]  fresh_slot,
   input  logic [SLOT_W-1:0]  drain_pointer,
   input  logic               drain_plan,
+  input  logic [SLOT_W-1:0]  nearest,
+  input  logic [SLOT_W-1:0]  spread,
+  input  logic [SLOT_W-1:0]  moved,
   input  logic               near_free,
   input  logic               granted,
   input  logic               stored,
   output logic               room,
-  output logic               fresh_due,
+  output logic               fresh_asks,
   output logic [3:0]         claimed,
   output logic               request_valid,
   output logic [WHEEL_W-1:0] request_slot,
@@ -49,8 +52,6 @@ module ccu_insert_lane
   localparam logic signed [SLOT_W-1:0] FARTHEST = SLOT_W'(MAX_OFFSET);
 
   pending_t [1:0]     entry;
-  logic [SLOT_W-1:0]  nearest;
-  logic [SLOT_W-1:0]  spread;
   logic [SLOT_W-1:0]  fresh_offset;
   logic [SLOT_W-1:0]  later_slot;
   logic [SLOT_W-1:0]  placed_slot;
@@ -67,12 +68,10 @@ module ccu_insert_lane
   logic [SLOT_W-1:0]  flight_offset;
 
   // A due entry goes to the slot after the one that the drain may read this
-  // cycle when no other lane can read that slot's bank now, else LANE slots
-  // further. Due entries from the four lanes then never queue on one bank.
-  // The far limit counts from the present pointer, so it holds even when a
-  // planned drain does not take place.
-  assign nearest = drain_pointer + SLOT_W'(drain_plan) + 1'b1;
-  assign spread  = nearest + SLOT_W'(LANE);
+  // cycle (nearest) when no other lane can read that slot's bank now, else
+  // LANE slots further (spread). Due entries from the four lanes then do not
+  // queue on one bank. The far limit counts from the present pointer, so it
+  // holds even when a planned drain does not take place.
 
   function automatic logic too_near(logic [SLOT_W-1:0] offset, logic plan);
     return $signed(offset) < $signed(SLOT_W'(plan) + 1'b1);
@@ -153,7 +152,7 @@ module ccu_insert_lane
             entry[i].slot   <= entry[i].slot + 1'b1;
           end
         end else if (asking[i] && overtaken) begin
-          entry[i].slot <= spread + 1'b1;
+          entry[i].slot <= moved;
         end else if (asking[i] && granted) begin
           entry[i].status <= FLIGHT;
         end
@@ -161,17 +160,18 @@ module ccu_insert_lane
     end
   end
 
-  // Offer a due new message for the nearest slot while no held entry waits
-  assign fresh_due = fresh_valid && too_near(fresh_offset, drain_plan)
-                     && !(((entry[0].status == WAITING) && entry[0].needed)
-                          || ((entry[1].status == WAITING) && entry[1].needed));
+  // Tell the other lanes of a new message that this lane reads now
+  assign fresh_asks = fresh_valid
+                      && !(((entry[0].status == WAITING) && entry[0].needed)
+                           || ((entry[1].status == WAITING) && entry[1].needed));
 
   // Mark every bank that this lane may read this cycle
-  // Both waiting entries and a new message are marked, whichever reads, so
-  // that the mark needs no SRAM data. A spill is not marked, since only the
-  // slot's count read from the SRAM tells it; it is rare, and then one of the
-  // two reads waits a cycle. A due new message is marked only in lane 0,
-  // whose nearest slot is the shared one.
+  // The marks come from registers alone and compare no slots, to keep them
+  // off the lanes' timing path: both waiting entries and the slot that a new
+  // message carries, and in lane 0, which places a due entry in the nearest
+  // slot, that slot for any new message. A spill is not marked, since only
+  // the slot's count read from the SRAM tells it; it is rare, and then one of
+  // the two reads waits a cycle.
   always_comb begin
     claimed = '0;
     for (int i = 0; i < 2; i++) begin
@@ -179,9 +179,10 @@ module ccu_insert_lane
         claimed[entry[i].slot[1:0]] = 1'b1;
       end
     end
-    if (fresh_valid && !too_near(fresh_offset, drain_plan)) begin
-      claimed[later_slot[1:0]] = 1'b1;
-    end else if (fresh_valid && (LANE == 0)) begin
+    if (fresh_valid) begin
+      claimed[fresh_slot[1:0]] = 1'b1;
+    end
+    if (fresh_valid && (LANE == 0)) begin
       claimed[nearest[1:0]] = 1'b1;
     end
   end
