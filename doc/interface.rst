@@ -732,17 +732,19 @@ An insert or reschedule for slot ``s`` is written to slot
 ``N + min(max(s - N, 1), 511)``, with ``s - N`` as a signed 16-bit value, so
 it never lands in a slot that is being drained or has been drained. An entry
 that is already due (``s - N < 1``) from slice ``k`` of 1 to 3 goes to slot
-``N + 1 + k`` instead when, in that cycle, the lane of another slice may read
-the SRAM bank of slot ``N + 1``, or a due entry of another of slices 1 to 3
-comes first in that cycle's lane order. A lane may read a bank for a waiting
-entry or for a new entry that is not due. A spill is not counted, so a due
-entry can still wait a cycle for a spill's read of its bank. The lane order rotates by one slice every cycle, and slice 0's
-due entries always go to slot ``N + 1``. Due entries of several slices
-therefore do not queue on one bank, and a due entry is placed as one of
-slice 0 whenever no other lane may read that bank. An entry that waited for its bank until the
-drain reached its slot moves to slot ``N + 2 + k``. A full slot spills the
-entry to the next slot with room, one slot a cycle, never past ``N + 511``.
-An entry that finds no room there waits until the drain frees a slot.
+``N + 1 + k`` instead when, in that cycle, slice 0's lane takes a new
+message, another of slices 1 to 3 that comes first in that cycle's lane order
+takes one while none of its entries waits, or the lane of another slice holds
+a waiting entry for, or takes a new message for, a slot in the SRAM bank of
+slot ``N + 1``. The lane order rotates by one slice every cycle, and slice
+0's due entries always go to slot ``N + 1``. Due entries of several slices
+therefore do not queue on one bank, and a due entry that meets no other
+lane's message or waiting entry is placed as one of slice 0. A spill is not
+counted, so a due entry can still wait a cycle for a spill's read of its
+bank. An entry that waited for its bank until the drain reached its slot
+moves to slot ``N + 2 + k``. A full slot spills the entry to the next slot
+with room, one slot a cycle, never past ``N + 511``. An entry that finds no
+room there waits until the drain frees a slot.
 
 A full grant rate needs ``SLOT_CYCLES`` of at most 2 (see the plan for the
 wheel's capacity). ``SLOT_CYCLES`` 1 is not allowed, because the drain reads

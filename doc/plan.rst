@@ -731,12 +731,13 @@ The calendar's drain reads and clears about 0.5 slots a cycle at
 ``SLOT_CYCLES`` 2, and each insert or reschedule takes one read and one
 write. Under the sustained workload almost every entry is already due. Slice
 0's due entries go to the slot after the drain pointer, and those of slice
-``k`` go there too when no other lane may read that bank in the cycle, else
-to the slot ``k`` further. The four lanes' due entries thus spread over the
+``k`` go there too when no other lane's message or waiting entry stands in
+their way in that cycle, else to the slot ``k`` further (interface
+specification, "Calendar rules"). The four lanes' due entries thus spread over the
 banks instead of queueing on the bank of the slot after the drain. The
-insert lanes lose their bank on up to 12% of their reads, mostly for entries
+insert lanes lose their bank on up to 11% of their reads, mostly for entries
 that already wait, and slice 2's lane, whose further slot shares its bank
-with the drain's read when a drain is planned, on 6 to 16%
+with the drain's read when a drain is planned, on 8 to 16%
 (``test=workload``, seeds 1 to 3). The clear sweep after a
 core reset uses every write port for 128 cycles. Probes and destination
 commands use a cycle that the pipelines leave free, and complete within 64
