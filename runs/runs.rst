@@ -505,6 +505,56 @@ and wires are estimated from placement. Area is standard-cell area.
      - 0 (release 1.3's; draws 2 to 4 also 0)
      - 0
      - 2,057 of its own
+   * - R021
+     - 83d9089
+     - ccu_sched
+     - release 1.6 first clean run: stopped by hand during the slice's sign-off, after the sign-off command's mutant run on a scratch build of the same RTL found the lane numbers of the nearest-slot choice read as signed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+   * - R021
+     - 843e1b0
+     - ccu_sched
+     - release 1.6 second clean run: ``make signoff`` stopped at the layout counts (outline at 51.1% of the synthesized area, target 50% within a point)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not run
+     - n/a
+   * - R021
+     - 9750c56
+     - ccu_slice
+     - release 1.6 (release 1.4's slice), recorded whole sign-off, SIGNOFF PASS; release bars 31 passed
+     - +52.8
+     - 0
+     - +13.6 (FF)
+     - not routed globally (release 1.3's)
+     - 0
+     - 2,878
+   * - R021
+     - 9750c56
+     - ccu_sched
+     - release 1.6: laid out anew with release 1.4's pins, recorded whole sign-off, SIGNOFF PASS; release bars 31 passed
+     - +23.4
+     - 0
+     - +17.2 (FF)
+     - 0
+     - 0
+     - 4,843
+   * - R021
+     - 9750c56
+     - grebe_ccu
+     - release 1.6 (release 1.3's top with the new scheduler), recorded whole sign-off, SIGNOFF PASS; release bars 31 passed in a second run (``make crosstalk`` beside the first had laid the slice out again)
+     - +29.8
+     - 0
+     - +5.8 (FF)
+     - 0 (release 1.3's; draws 2 to 4 also 0)
+     - 0
+     - 2,057 of its own
 
 Records
 -------
@@ -529,3 +579,4 @@ Records
 * R018_release_1_3_overflow.rst: release 1.3 rebuilt with the top's clock on M4 and M5 and a hold margin of 10 ps, its last global route without overflow at four placement draws, signed off from a clean checkout.
 * R019_release_1_4.rst: release 1.4, the slice's ``STATUS`` bit 1 as a metal-only change of release 1.3's slice on its spare cells, signed off from a clean checkout, with the findings of release 1.3's review (crosstalk on the buses, the gate-level run made by hand, the top's setup loss, the lag of the slot count).
 * R020_release_1_5.rst: release 1.5, full rate under the plan's sustained workload (insert lanes on four banks, queues of drained groups), the scheduler laid out anew with release 1.4's pins, signed off from a clean checkout, with its two failed clean runs.
+* R021_release_1_6.rst: release 1.6, the token loop of one destination the same in every slice (a due entry takes the slot after the drain pointer unless another lane's message or waiting entry stands in its way), the scheduler laid out anew with release 1.4's pins, signed off from a clean checkout, with its two failed clean runs.

@@ -1,25 +1,29 @@
 name,figure,value
 ccu_sched,bench_ack_permille,1000
-ccu_sched,bench_cycles,18623
+ccu_sched,bench_cycles,18585
+ccu_sched,bench_full_rate_grant_permille,1000
 ccu_sched,bench_grant_latency_cycles,5
 ccu_sched,bench_grant_permille,1000
+ccu_sched,bench_light_ack_permille,1000
+ccu_sched,bench_light_grant_permille,1000
+ccu_sched,bench_light_mark_permille,1000
 ccu_sched,bench_mark_latency_cycles,15
 ccu_sched,bench_mark_permille,1000
 ccu_sched,bench_measure_end_ns,18332
 ccu_sched,bench_measure_start_ns,6282
-ccu_sched,cell_area_um2,4866.8
+ccu_sched,cell_area_um2,4842.83
 ccu_sched,core_area_um2,10805.2
 ccu_sched,die_area_um2,11260.9
 ccu_sched,excepted_endpoints,316
 ccu_sched,exceptions,8
-ccu_sched,hold_slack_ns,0.015902
+ccu_sched,hold_slack_ns,0.017202
 ccu_sched,max_delays_ns,11.205
 ccu_sched,period_ns,1.205
-ccu_sched,power_mw,16.3768
-ccu_sched,setup_slack_ns,0.030915
-ccu_sched,synth_cells,29171
+ccu_sched,power_mw,16.4962
+ccu_sched,setup_slack_ns,0.023367
+ccu_sched,synth_cells,29299
 ccu_sched,timed_endpoints,23370
-ccu_sched,wire_length_um,242167
+ccu_sched,wire_length_um,239174
 ccu_sched_eco,bench_ack_permille,1000
 ccu_sched_eco,bench_cycles,12942
 ccu_sched_eco,bench_grant_latency_cycles,5
@@ -42,9 +46,13 @@ ccu_sched_eco,synth_cells,28892
 ccu_sched_eco,timed_endpoints,22898
 ccu_sched_eco,wire_length_um,242304
 ccu_slice,bench_ack_permille,1000
-ccu_slice,bench_cycles,18623
+ccu_slice,bench_cycles,18585
+ccu_slice,bench_full_rate_grant_permille,1000
 ccu_slice,bench_grant_latency_cycles,5
 ccu_slice,bench_grant_permille,1000
+ccu_slice,bench_light_ack_permille,1000
+ccu_slice,bench_light_grant_permille,1000
+ccu_slice,bench_light_mark_permille,1000
 ccu_slice,bench_mark_latency_cycles,15
 ccu_slice,bench_mark_permille,1000
 ccu_slice,bench_measure_end_ns,18332
@@ -57,7 +65,7 @@ ccu_slice,exceptions,10
 ccu_slice,hold_slack_ns,0.013618
 ccu_slice,max_delays_ns,11.205
 ccu_slice,period_ns,1.205
-ccu_slice,power_mw,12.7415
+ccu_slice,power_mw,12.7405
 ccu_slice,setup_slack_ns,0.052799
 ccu_slice,synth_cells,15427
 ccu_slice,timed_endpoints,15264
@@ -84,9 +92,13 @@ ccu_slice_eco,synth_cells,15397
 ccu_slice_eco,timed_endpoints,15260
 ccu_slice_eco,wire_length_um,102767
 grebe_ccu,bench_ack_permille,1000
-grebe_ccu,bench_cycles,18623
+grebe_ccu,bench_cycles,18585
+grebe_ccu,bench_full_rate_grant_permille,1000
 grebe_ccu,bench_grant_latency_cycles,5
 grebe_ccu,bench_grant_permille,1000
+grebe_ccu,bench_light_ack_permille,1000
+grebe_ccu,bench_light_grant_permille,1000
+grebe_ccu,bench_light_mark_permille,1000
 grebe_ccu,bench_mark_latency_cycles,15
 grebe_ccu,bench_mark_permille,1000
 grebe_ccu,bench_measure_end_ns,18332
@@ -96,11 +108,11 @@ grebe_ccu,core_area_um2,56416.2
 grebe_ccu,die_area_um2,57606.7
 grebe_ccu,excepted_endpoints,212
 grebe_ccu,exceptions,12
-grebe_ccu,hold_slack_ns,0.009782
+grebe_ccu,hold_slack_ns,0.005777
 grebe_ccu,max_delays_ns,11.205
 grebe_ccu,period_ns,1.205
-grebe_ccu,power_mw,69.9824
-grebe_ccu,setup_slack_ns,0.045249
+grebe_ccu,power_mw,70.0973
+grebe_ccu,setup_slack_ns,0.029829
 grebe_ccu,synth_cells,5960
 grebe_ccu,timed_endpoints,14102
 grebe_ccu,wire_length_um,156993
