@@ -4,6 +4,8 @@ source $::env(FLOW_DIR)/common.tcl
 
 # Read the constraints against the built tree
 load_tree_stage 4_1_cts
+source $::env(FLOW_DIR)/port_aims.tcl
+aim_port_budgets
 estimate_parasitics -placement
 
 # Buffer the scan enable and mend slew and load on the new cells

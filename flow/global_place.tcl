@@ -2,6 +2,8 @@
 
 source $::env(FLOW_DIR)/common.tcl
 load_stage 3_2_scan_stitch
+source $::env(FLOW_DIR)/port_aims.tcl
+aim_port_budgets
 
 # Place again with the chains in, driven by timing and routability
 # Cells in congested areas swell until the routes there use 90% of the

@@ -2,6 +2,8 @@
 
 source $::env(FLOW_DIR)/common.tcl
 load_tree_stage 5_1_route_global
+source $::env(FLOW_DIR)/port_aims.tcl
+aim_port_budgets
 set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
 estimate_parasitics -global_routing
 

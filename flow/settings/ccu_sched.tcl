@@ -50,3 +50,22 @@ set scan_chains {
   core_clk {0 1 2 3}
   ring_clk {4}
 }
+
+# Port aims on the buses to and from the slices (flow/port_aims.tcl)
+# With the coupling of their neighbours the top's wires on these buses take
+# far more than the plan's 250 ps, so the scheduler's own stages on them aim
+# further than its budgets. Outputs: 200 ps inside their share, against a
+# load of 15 fF, about the top's first wire with its coupling at the factor
+# of sign-off, so that repair sizes and places the registers and buffers that
+# drive them for it. Inputs: each port buffer a BUFx4, which drives the wire
+# to the registers; the valid bits, which gate a lane's logic, 100 ps inside
+# their share; and 15 ps of hold counted during repair for the top's own
+# wires and repeaters, which take far more than that (make crosstalk, plain
+# setting, fast corner), so that fewer hold buffers stand in front of the
+# registers. The ECO on the routed database then mends hold against the
+# constraints' input delay of 0, which sign-off judges.
+set port_aims {
+  {time_out* slice_due_* slice_grant_* sched_in_credit*} {margin 200 load 15}
+  {sched_in_slot* sched_in_local* sched_in_kind* window_in_local* window_in_open*} {margin 0 hold_credit 15 buffer BUFx4_ASAP7_75t_R}
+  {sched_in_valid* window_in_valid*} {margin 100 hold_credit 15 buffer BUFx4_ASAP7_75t_R}
+}
