@@ -166,7 +166,7 @@ $(BUILD)/2_3_pdn.stamp: flow/grid_partition.tcl flow/grid_top.tcl
 $(BUILD)/2_4_pins.stamp: $(wildcard flow/settings/$(LEVEL)_pins.tcl)
 $(BUILD)/3_3_global_place.stamp: flow/spares.tcl
 define stage_rule
-$(BUILD)/$(1).stamp: $(call script_of,$(1)) $(COMMON) $(if $(2),$(BUILD)/$(2).odb) $(if $(filter fast,$(call corners_of,$(1))),$(FAST_MACRO_LIBS))
+$(BUILD)/$(1).stamp: $(call script_of,$(1)) $(COMMON) flow/port_aims.tcl $(if $(2),$(BUILD)/$(2).odb) $(if $(filter fast,$(call corners_of,$(1))),$(FAST_MACRO_LIBS))
 $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	@echo "layout: $(LEVEL) $(1)"
 	@$(LAYOUT_ENV) CORNERS="$(call corners_of,$(1))" STAGE=$(basename $(notdir $(call script_of,$(1)))) /usr/bin/time -f "$(1): %e s" \
@@ -268,7 +268,7 @@ include flow/checks.mk
 include flow/signoff_scripts.mk
 include flow/formal.mk
 include flow/releases.mk
-include flow/release_1_6.mk
+include flow/release_1_7.mk
 include flow/bus_spacing.mk
 
 # Every level to GDS with its hand-off views, then the project's own checks,
@@ -277,19 +277,19 @@ include flow/bus_spacing.mk
 # and last the top's other placement draws
 # The release runs each level again under the release bars, which also
 # compare the figures with that record, so they follow a recorded sign-off.
-# make signoff and make release judge release 1.6: release 1.4's slice and
-# top, and the scheduler laid out anew (flow/release_1_6.mk). The top's other
+# make signoff and make release judge release 1.7: release 1.4's slice and
+# top, and the scheduler laid out anew (flow/release_1_7.mk). The top's other
 # placement draws run in release 1.3's own tree, whose top layout releases
-# 1.4 to 1.6 keep. Releases 1.1 and 1.2 build from their own commit
+# 1.4 to 1.7 keep. Releases 1.1 and 1.2 build from their own commit
 # (flow/releases.mk), release 1.4 from its own, which builds release 1.3.
 .PHONY: signoff release handoff
-handoff: release_1_6_levels
+handoff: release_1_7_levels
 
 RELEASE_LEVELS := ccu_slice ccu_sched grebe_ccu
 
 signoff: handoff signoff_inputs
-	$(MAKE) --no-print-directory signoff_scripts $(RELEASE_1_6_KEEP)
-	$(MAKE) --no-print-directory flat_timing_routed clock_report $(RELEASE_1_6_KEEP)
+	$(MAKE) --no-print-directory signoff_scripts $(RELEASE_1_7_KEEP)
+	$(MAKE) --no-print-directory flat_timing_routed clock_report $(RELEASE_1_7_KEEP)
 	status=0; for config in $(RELEASE_LEVELS); do \
 	  signoff run signoff/$$config.toml -j 8 --record || status=1; \
 	done; \

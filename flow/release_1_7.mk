@@ -1,5 +1,5 @@
-# Release 1.6: the scheduler laid out anew from the tree's RTL, with release
-# 1.4's slice and top
+# Release 1.7: the scheduler laid out anew from the tree's RTL and flow, with
+# release 1.4's slice and top
 # Release 1.4 builds from its own commit, exported with git into a folder of
 # its own under build/, and builds release 1.3 inside that folder in turn. Its
 # slice and top are copied into build/ as they are. The scheduler keeps
@@ -14,9 +14,9 @@ RELEASE_1_3_SRC := $(RELEASE_1_4_BUILD)/release_1_3/src
 RELEASE_1_3_BUILD := $(RELEASE_1_3_SRC)/build
 
 # Release 1.4's slice and top keep their routed databases
-RELEASE_1_6_KEEP := HELD_LEVELS="ccu_slice grebe_ccu"
+RELEASE_1_7_KEEP := HELD_LEVELS="ccu_slice grebe_ccu"
 
-.PHONY: release_1_4_src release_1_4_handoff release_1_4_files release_1_6_levels release_1_6_files sched_pins_check
+.PHONY: release_1_4_src release_1_4_handoff release_1_4_files release_1_7_levels release_1_7_files sched_pins_check
 
 release_1_4_src: $(RELEASE_1_4_SRC)/commit.txt
 $(RELEASE_1_4_SRC)/commit.txt:
@@ -42,24 +42,24 @@ release_1_4_files:
 sched_pins_check:
 	python3 scripts/def_pins.py $(RELEASE_1_4_BUILD)/ccu_sched/final/ccu_sched.def --out $(RELEASE_1_4)/ccu_sched_pins.tcl
 	cmp flow/settings/ccu_sched_pins.tcl $(RELEASE_1_4)/ccu_sched_pins.tcl \
-	  && echo "release 1.6: the scheduler's pin places are those of release 1.4's layout"
+	  && echo "release 1.7: the scheduler's pin places are those of release 1.4's layout"
 
-# Release 1.6's levels in build/
+# Release 1.7's levels in build/
 # The slice and the top are release 1.4's databases. The top's stream takes
 # the new scheduler's layout, and its timing views the scheduler's new ones.
-release_1_6_levels: release_1_4_handoff
+release_1_7_levels: release_1_4_handoff
 	$(MAKE) --no-print-directory sched_pins_check
 	rm -rf build/ccu_slice && cp -a $(RELEASE_1_4_BUILD)/ccu_slice build/ccu_slice
-	$(MAKE) --no-print-directory gds views image files LEVEL=ccu_slice $(RELEASE_1_6_KEEP)
-	$(MAKE) --no-print-directory final gds views image files LEVEL=ccu_sched $(RELEASE_1_6_KEEP)
+	$(MAKE) --no-print-directory gds views image files LEVEL=ccu_slice $(RELEASE_1_7_KEEP)
+	$(MAKE) --no-print-directory final gds views image files LEVEL=ccu_sched $(RELEASE_1_7_KEEP)
 	cmp $(RELEASE_1_4_BUILD)/ccu_sched/final/ccu_sched.lef build/ccu_sched/final/ccu_sched.lef \
-	  && echo "release 1.6: the scheduler's abstract is release 1.4's, byte for byte"
+	  && echo "release 1.7: the scheduler's abstract is release 1.4's, byte for byte"
 	rm -rf build/grebe_ccu && cp -a $(RELEASE_1_4_BUILD)/grebe_ccu build/grebe_ccu
 	rm -f build/grebe_ccu/final/grebe_ccu.gds build/grebe_ccu/6_3_gds.stamp
-	$(MAKE) --no-print-directory gds views image files LEVEL=grebe_ccu $(RELEASE_1_6_KEEP)
+	$(MAKE) --no-print-directory gds views image files LEVEL=grebe_ccu $(RELEASE_1_7_KEEP)
 	cmp $(RELEASE_1_4_BUILD)/grebe_ccu/final/grebe_ccu.def build/grebe_ccu/final/grebe_ccu.def \
-	  && echo "release 1.6: the top's layout is release 1.4's, byte for byte"
+	  && echo "release 1.7: the top's layout is release 1.4's, byte for byte"
 
-# Release 1.6's hand-off files as rebuilt, against the lists of its clean run
-release_1_6_files:
-	python3 scripts/release_files.py compare --lists runs/release_1_6 $(RELEASE_LEVELS)
+# Release 1.7's hand-off files as rebuilt, against the lists of its clean run
+release_1_7_files:
+	python3 scripts/release_files.py compare --lists runs/release_1_7 $(RELEASE_LEVELS)

@@ -6,7 +6,7 @@ synth = "build/ccu_sched/1_synth.v"
 def = "build/ccu_sched/final/ccu_sched.def"
 gds = "build/ccu_sched/final/ccu_sched.gds"
 
-# Release 1.6's scheduler is laid out anew from the RTL with release 1.4's
+# Release 1.7's scheduler is laid out anew from the RTL with release 1.4's
 # pins, so that the top keeps its layout; its ports, pin shapes, pin order and
 # outline must be release 1.4's.
 [frozen]

@@ -6,7 +6,7 @@ synth = "build/ccu_slice/1_synth.v"
 def = "build/ccu_slice/final/ccu_slice.def"
 gds = "build/ccu_slice/final/ccu_slice.gds"
 
-# Release 1.6's slice is release 1.4's: release 1.3's slice with STATUS bit
+# Release 1.7's slice is release 1.4's: release 1.3's slice with STATUS bit
 # 1, made in metal alone on its spare cells. Every cell and place of release
 # 1.3 stays, fill too, and the change routes on M2 to M4, so M5 and every
 # layer above it, with the vias to M5, keep release 1.3's shapes. Release 1.4

@@ -18,7 +18,7 @@ lef = "build/ccu_sched/final/ccu_sched.lef"
 gds = "build/ccu_sched/final/ccu_sched.gds"
 lib = { slow = "build/ccu_sched/final/ccu_sched_slow.lib", typical = "build/ccu_sched/final/ccu_sched_typical.lib", fast = "build/ccu_sched/final/ccu_sched_fast.lib" }
 
-# Release 1.6's top is release 1.3's routed top, as release 1.4 kept it,
+# Release 1.7's top is release 1.3's routed top, as release 1.4 kept it,
 # with release 1.4's slice and the new scheduler, whose abstract is release
 # 1.4's. Its layout file is a byte copy of release 1.4's (make handoff
 # compares the two), and sign-off refuses a start that equals the final
@@ -27,4 +27,4 @@ lib = { slow = "build/ccu_sched/final/ccu_sched_slow.lib", typical = "build/ccu_
 [frozen]
 start = "build/release_1_4/src/build/release_1_3/src/build/grebe_ccu/final/grebe_ccu.v"
 keep = ["ports", "netlist", "clock_tree"]
-reason = "releases 1.4 to 1.6 change only the partitions, whose views and layouts the top reads"
+reason = "releases 1.4 to 1.7 change only the partitions, whose views and layouts the top reads"
