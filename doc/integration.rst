@@ -223,11 +223,11 @@ Scan
 
 Every chain inverts, since the kit's scan flop has only an inverted output,
 so a bit comes out inverted after as many shifts as its chain has flops. The
-lengths are those of release 1.6, where a shift simulation of the routed
+lengths are those of release 1.7, where a shift simulation of the routed
 netlist passed each chain through end to end (``make signoff_scripts``, run
-R021). Release 1.4 spliced the spare flop that holds each slice's new
+R022). Release 1.4 spliced the spare flop that holds each slice's new
 ``STATUS`` bit into chain 2; the other spare flops are in no chain. The
-scheduler of releases 1.5 and 1.6, laid out anew, puts 28 more flops into
+scheduler of releases 1.5 to 1.7, laid out anew, puts 28 more flops into
 each of chains 0 to 3 than release 1.4's.
 
 Shift at 100 MHz (10 ns) on both clocks with ``scan_en`` and ``test_mode`` high.
@@ -252,7 +252,7 @@ cells, with 2 mW counted for each of its twenty SRAMs. The limit is split into
 and M9 pins to the partitions' straps and the top's own cells, and the drops
 of the levels add. The chip's own drop to the block's pins comes on top.
 
-.. list-table:: Static drop of release 1.6 (run R021), each SRAM at 2 mW (estimate)
+.. list-table:: Static drop of release 1.7 (run R022), each SRAM at 2 mW (estimate)
    :header-rows: 1
 
    * - Level
@@ -264,7 +264,7 @@ of the levels add. The chip's own drop to the block's pins comes on top.
      - 0.18%
      - 1%
    * - ``ccu_sched``, from its M6 straps
-     - 0.34%
+     - 0.37%
      - 0.35%
      - 1%
    * - ``grebe_ccu``, from its M8 and M9 pins to the partitions' straps and its own cells
@@ -272,8 +272,8 @@ of the levels add. The chip's own drop to the block's pins comes on top.
      - 0.85%
      - 2%
    * - Worst total, the top's worst and the worse partition's added
-     - 1.30%
-     - 1.20%
+     - 1.33%
+     - 1.19%
      - 3%
 
 Layers
@@ -325,15 +325,14 @@ checksums in ``files.txt`` there. The partitions' own views stand under
    * - SDC
      - the block's constraints in functional and shift modes, written out from the final database, with the port budgets above
 
-Release 1.6 lays the scheduler out anew, with every mask of its own, as
-release 1.5 did, so that one destination is granted as often in every slice
-and the block still takes a mark and an acknowledgment and makes a grant in
-every cycle of the sustained workload. The scheduler keeps release 1.4's
+Release 1.7 lays the scheduler out anew, with every mask of its own, as
+releases 1.5 and 1.6 did, from release 1.6's RTL, with its stages on the
+buses to and from the slices laid out for the coupling on the top's wires. The scheduler keeps release 1.4's
 pins, so its LEF, and with it the block's outline, pins, supply pins, LEF,
 constraints and the top's own cells and wires, stay as they are in releases
-1.4 and 1.5. The block's GDS changes in the scheduler's layout that it holds,
+1.4 to 1.6. The block's GDS changes in the scheduler's layout that it holds,
 and its Liberty in the scheduler's timing (the top's worst setup and hold
-slack are +29.8 and +5.8 ps, run R021). Its netlist and SPEF are release
+slack are +78.6 and +9.8 ps, run R022). Its netlist and SPEF are release
 1.4's, which are release 1.3's, and the slice is release 1.4's, which is
 release 1.3's slice changed in metal and vias alone for its ``STATUS`` bit 1.
 Release 1.4 builds from its own commit (``make release_1_4_handoff``) under

@@ -555,6 +555,36 @@ and wires are estimated from placement. Area is standard-cell area.
      - 0 (release 1.3's; draws 2 to 4 also 0)
      - 0
      - 2,057 of its own
+   * - R022
+     - 0ac1f0b
+     - ccu_slice
+     - release 1.7 (release 1.4's slice), recorded whole sign-off, SIGNOFF PASS; release bars 31 passed
+     - +52.8
+     - 0
+     - +13.6 (FF)
+     - not routed globally (release 1.3's)
+     - 0
+     - 2,878
+   * - R022
+     - 0ac1f0b
+     - ccu_sched
+     - release 1.7: laid out anew with release 1.4's pins and the port aims on the slice buses, recorded whole sign-off, SIGNOFF PASS; release bars 31 passed
+     - +44.9
+     - 0
+     - +9.5 (FF)
+     - 1 (one M4 edge over the adjusted capacity)
+     - 0
+     - 4,833
+   * - R022
+     - 0ac1f0b
+     - grebe_ccu
+     - release 1.7 (release 1.3's top with the new scheduler), recorded whole sign-off, SIGNOFF PASS; release bars 31 passed
+     - +78.6
+     - 0
+     - +9.8 (FF)
+     - 0 (release 1.3's; draws 2 to 4 also 0)
+     - 0
+     - 2,057 of its own
 
 Records
 -------
@@ -580,3 +610,4 @@ Records
 * R019_release_1_4.rst: release 1.4, the slice's ``STATUS`` bit 1 as a metal-only change of release 1.3's slice on its spare cells, signed off from a clean checkout, with the findings of release 1.3's review (crosstalk on the buses, the gate-level run made by hand, the top's setup loss, the lag of the slot count).
 * R020_release_1_5.rst: release 1.5, full rate under the plan's sustained workload (insert lanes on four banks, queues of drained groups), the scheduler laid out anew with release 1.4's pins, signed off from a clean checkout, with its two failed clean runs.
 * R021_release_1_6.rst: release 1.6, the token loop of one destination the same in every slice (a due entry takes the slot after the drain pointer unless another lane's message or waiting entry stands in its way), the scheduler laid out anew with release 1.4's pins, signed off from a clean checkout, with its two failed clean runs.
+* R022_release_1_7.rst: release 1.7, the scheduler laid out anew with port aims on the buses to and from the slices, which leaves every bus that misses setup with coupling better than in release 1.4, signed off from a clean checkout.

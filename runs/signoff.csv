@@ -11,19 +11,19 @@ ccu_sched,bench_mark_latency_cycles,15
 ccu_sched,bench_mark_permille,1000
 ccu_sched,bench_measure_end_ns,18332
 ccu_sched,bench_measure_start_ns,6282
-ccu_sched,cell_area_um2,4842.83
+ccu_sched,cell_area_um2,4832.6
 ccu_sched,core_area_um2,10805.2
 ccu_sched,die_area_um2,11260.9
 ccu_sched,excepted_endpoints,316
 ccu_sched,exceptions,8
-ccu_sched,hold_slack_ns,0.017202
+ccu_sched,hold_slack_ns,0.009453
 ccu_sched,max_delays_ns,11.205
 ccu_sched,period_ns,1.205
-ccu_sched,power_mw,16.4962
-ccu_sched,setup_slack_ns,0.023367
+ccu_sched,power_mw,16.2214
+ccu_sched,setup_slack_ns,0.044886
 ccu_sched,synth_cells,29299
 ccu_sched,timed_endpoints,23370
-ccu_sched,wire_length_um,239174
+ccu_sched,wire_length_um,238198
 ccu_sched_eco,bench_ack_permille,1000
 ccu_sched_eco,bench_cycles,12942
 ccu_sched_eco,bench_grant_latency_cycles,5
@@ -108,11 +108,11 @@ grebe_ccu,core_area_um2,56416.2
 grebe_ccu,die_area_um2,57606.7
 grebe_ccu,excepted_endpoints,212
 grebe_ccu,exceptions,12
-grebe_ccu,hold_slack_ns,0.005777
+grebe_ccu,hold_slack_ns,0.009782
 grebe_ccu,max_delays_ns,11.205
 grebe_ccu,period_ns,1.205
-grebe_ccu,power_mw,70.0973
-grebe_ccu,setup_slack_ns,0.029829
+grebe_ccu,power_mw,69.8222
+grebe_ccu,setup_slack_ns,0.078605
 grebe_ccu,synth_cells,5960
 grebe_ccu,timed_endpoints,14102
 grebe_ccu,wire_length_um,156993
