@@ -69,7 +69,7 @@
       "+test=workload",
       "+test=latency,light_load",
       "+test=core_reset,full_rate",
-      "+test=ring_reset",
+      "+test=ring_reset,reset_entry",
       "+test=one_slice",
       "+test=collisions",
       "+test=window",

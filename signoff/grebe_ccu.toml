@@ -28,3 +28,8 @@ lib = { slow = "build/ccu_sched/final/ccu_sched_slow.lib", typical = "build/ccu_
 start = "build/release_1_4/src/build/release_1_3/src/build/grebe_ccu/final/grebe_ccu.v"
 keep = ["ports", "netlist", "clock_tree"]
 reason = "releases 1.4 to 1.7 change only the partitions, whose views and layouts the top reads"
+
+# An ingress west register whose valid keeps its value through a core reset
+[[fault]]
+patch = "tests/faults/west_valid_unreset.patch"
+fails = "bench:run/test=ring_reset,reset_entry"

@@ -917,6 +917,119 @@
     check_statuses();
   endtask
 
+  // Core reset entered while both streams transfer in every cycle
+  // The interface specification (section "Resets") has the partitions enter
+  // reset on the third rising edge after core_rst_n is sampled low, and the
+  // records that the top accepts in those cycles are lost with the rest of
+  // the core state. Each trial holds mark_valid and ack_valid high across
+  // the entry, so records of both streams are accepted at the last two edges
+  // before mark_ready and ack_ready fall, and after the sweep no register may
+  // show any of them: the top's STATUS and DROP_COUNT (records with an
+  // out-of-range local ID), each slice's STATUS (bit 1, a record of a
+  // destination that is not enabled, as every destination is after the
+  // reset; bit 0, an acknowledgment clamped, as nothing is in flight) and
+  // the scheduler's STATUS. Even trials send in-range records to the four
+  // slices in turn, odd trials out-of-range ones. The last part sends each
+  // slice a mark of a destination that is not enabled, and an out-of-range
+  // mark and acknowledgment, and sees the slices' STATUS bit 1, the top's
+  // STATUS and DROP_COUNT show them.
+
+  localparam int ENTRY_TRIALS  = 8;
+  localparam int ENTRY_RECORDS = 64;
+  localparam int ENTRY_SETTLE  = 64;
+
+  task automatic test_reset_entry();
+    int     id;
+    int     dest;
+    int     locals_out;
+    bit     out_of_range;
+    bit     ready_was[$];
+    bit     mark_moved[$];
+    bit     ack_moved[$];
+    longint marks_before;
+    longint acks_before;
+    int     last;
+    longint number;
+
+    power_on(2.5);
+    locals_out = 256 - DESTS_PER_SLICE;
+    if (locals_out == 0) note("every local ID is in range, so the trials send in-range records only");
+
+    for (int trial = 0; trial < ENTRY_TRIALS; trial++) begin
+      out_of_range = (trial % 2 == 1) && (locals_out > 0);
+
+      // a stream that outlasts the reset's entry, each record in its own
+      // cycle; the bench's cycle count reads -4 while core_rst_n is low, so
+      // the records are due from before that
+      for (int i = 0; i < ENTRY_RECORDS; i++) begin
+        dest = out_of_range ? ((i % SLICES) * 256 + DESTS_PER_SLICE + (i + trial) % locals_out)
+                            : dest_of(i % SLICES, i + ENTRY_RECORDS * trial);
+        push_mark(dest, 100 + 16 * i, i % 2, -FAR, 0, id);
+        push_ack(dest, 1 + i, -FAR, 0, id);
+      end
+      wait_cycles(4 + trial);
+
+      // assert the reset and follow the handshakes edge by edge until both
+      // readies are seen low
+      core_reset_assert();
+      ready_was.delete();
+      mark_moved.delete();
+      ack_moved.delete();
+      for (int edge_count = 0; edge_count < 3 * RESET_ENTRY; edge_count++) begin
+        marks_before = mark_total;
+        acks_before  = ack_total;
+        @(core_tick);
+        ready_was.push_back(sample_mark_ready === 1'b1 && sample_ack_ready === 1'b1);
+        mark_moved.push_back(mark_total != marks_before);
+        ack_moved.push_back(ack_total != acks_before);
+        if (sample_mark_ready !== 1'b1 && sample_ack_ready !== 1'b1) break;
+      end
+      last = ready_was.size() - 1;
+      if (ready_was[last] || last < 2) begin
+        bench_fail($sformatf("reset entry trial %0d: the readies did not fall together within %0d edges of the reset",
+                             trial, 3 * RESET_ENTRY));
+      end else if (!(ready_was[last - 1] && ready_was[last - 2] && mark_moved[last - 1] && mark_moved[last - 2] &&
+                     ack_moved[last - 1] && ack_moved[last - 2])) begin
+        bench_fail($sformatf("reset entry trial %0d: no mark and acknowledgment at each of the last two edges before the readies fell, so the trial does not test the entry (edges from the reset: ready %p, mark %p, acknowledgment %p)",
+                             trial, ready_was, mark_moved, ack_moved));
+      end
+
+      // withdraw the rest of the stream while the core is in reset
+      mark_queue.delete();
+      ack_queue.delete();
+      mark_busy = 0;
+      ack_busy  = 0;
+      wait_cycles(8 + trial % 4);
+      core_reset_release();
+      wait_ready();
+      wait_cycles(ENTRY_SETTLE);
+
+      // nothing accepted before the entry may show after the reset
+      reg_check(NODE_TOP, TOP_STATUS, 0, $sformatf("top STATUS after reset entry trial %0d", trial));
+      reg_check(NODE_TOP, TOP_DROP_COUNT, 0, $sformatf("DROP_COUNT after reset entry trial %0d", trial));
+      for (int s = 0; s < SLICES; s++) expect_status(s, 0, $sformatf("after reset entry trial %0d", trial));
+      reg_check(NODE_SCHEDULER, SCHED_STATUS, 0, $sformatf("scheduler STATUS after reset entry trial %0d", trial));
+    end
+    note($sformatf("%0d core resets entered with a mark and an acknowledgment at each of the last two edges",
+                   ENTRY_TRIALS));
+
+    // records of these kinds after the sweep show in these registers
+    for (int s = 0; s < SLICES; s++) begin
+      drop_one(dest_of(s, 3 + s));
+      expect_status(s, 2, $sformatf("after a record of 0x%03x, not enabled, after the reset entries", dest_of(s, 3 + s)));
+    end
+    if (locals_out > 0) begin
+      push_ack(2 * 256 + DESTS_PER_SLICE, 7, 0, 1, id);
+      wait_ack(id, number);
+      push_mark(1 * 256 + 255, 100, 0, 0, 1, id);
+      wait_mark(id, number);
+      wait_until_cycle(number + 16);
+    end
+    check_statuses();
+    if (locals_out > 0 && drop_count_expected != 2)
+      bench_fail($sformatf("the bench expects DROP_COUNT %0d after two out-of-range records", drop_count_expected));
+  endtask
+
   // Ring reset alone
 
   task automatic test_ring_reset();

@@ -1411,7 +1411,7 @@ module grebe_ccu_tb;
     foreach (test_list[i])
       if (!(test_list[i] inside {"workload", "latency", "core_reset", "ring_reset", "one_slice", "collisions", "window",
                                  "credits", "ring", "slot_cycles", "records", "bursts", "status", "light_load",
-                                 "token_loop", "full_rate"}))
+                                 "token_loop", "full_rate", "reset_entry"}))
         abort_run($sformatf("unknown test %s", test_list[i]));
   end
 
@@ -1431,5 +1431,6 @@ module grebe_ccu_tb;
   initial begin #2; forever begin wait_turn("light_load");  test_light_load(); next_test(); end end
   initial begin #2; forever begin wait_turn("token_loop");  test_token_loop(); next_test(); end end
   initial begin #2; forever begin wait_turn("full_rate");   test_full_rate(); next_test(); end end
+  initial begin #2; forever begin wait_turn("reset_entry"); test_reset_entry(); next_test(); end end
 
 endmodule
