@@ -585,6 +585,36 @@ and wires are estimated from placement. Area is standard-cell area.
      - 0 (release 1.3's; draws 2 to 4 also 0)
      - 0
      - 2,057 of its own
+   * - R023
+     - 7c16ae8
+     - ccu_slice
+     - release 1.7's layouts with the bench's test=reset_entry, recorded whole sign-off, SIGNOFF PASS; release bars 31 passed
+     - +52.8
+     - 0
+     - +13.6 (FF)
+     - not routed globally (release 1.3's)
+     - 0
+     - 2,878
+   * - R023
+     - 7c16ae8
+     - ccu_sched
+     - release 1.7's layouts with the bench's test=reset_entry, recorded whole sign-off, SIGNOFF PASS; release bars 31 passed
+     - +44.9
+     - 0
+     - +9.5 (FF)
+     - 1 (one M4 edge over the adjusted capacity)
+     - 0
+     - 4,833
+   * - R023
+     - 7c16ae8
+     - grebe_ccu
+     - release 1.7's layouts with the bench's test=reset_entry and the fault of a west valid kept through reset, recorded whole sign-off, SIGNOFF PASS (31); release bars 32 passed
+     - +78.6
+     - 0
+     - +9.8 (FF)
+     - 0 (release 1.3's; draws 2 to 4 also 0)
+     - 0
+     - 2,057 of its own
 
 Records
 -------
@@ -611,3 +641,4 @@ Records
 * R020_release_1_5.rst: release 1.5, full rate under the plan's sustained workload (insert lanes on four banks, queues of drained groups), the scheduler laid out anew with release 1.4's pins, signed off from a clean checkout, with its two failed clean runs.
 * R021_release_1_6.rst: release 1.6, the token loop of one destination the same in every slice (a due entry takes the slot after the drain pointer unless another lane's message or waiting entry stands in its way), the scheduler laid out anew with release 1.4's pins, signed off from a clean checkout, with its two failed clean runs.
 * R022_release_1_7.rst: release 1.7, the scheduler laid out anew with port aims on the buses to and from the slices, which leaves every bus that misses setup with coupling better than in release 1.4, signed off from a clean checkout.
+* R023_reset_entry.rst: the bench's test=reset_entry, a core reset entered while both streams transfer in every cycle, and the fault of the west register's valid kept through reset, signed off on release 1.7's layouts from a clean checkout.
